@@ -1,0 +1,228 @@
+Pearlfish-ICAL verification
+===========================
+
+Reference model
+---------------
+
+The reference model (``model/ical_model.py``) implements the arithmetic of the interface
+specification bit for bit, in Python integers and NumPy int64 arrays with floor shifts. It
+runs at cycle level where timing decides the result and at transaction level elsewhere.
+
+At cycle level the model keeps the active coefficient set of every input cycle, so that
+each window sample is corrected with the offset and gain of its own cycle and the skew of
+the output's own cycle. A chirp start swaps in the shadow set, decides whether a capture
+starts, is discarded or is skipped, and starts the interpolator on the table as it stands
+then. The sequencer link, the table arbitration and the estimator's internal schedule are
+modelled at transaction level: setup packets are applied in order before the stream, and
+a fold is applied as one atomic update of the four words of its bin.
+
+The estimator's run time is bounded by the specification but not fixed, so the model
+uses two bounds, counted from the chirp start c of a capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - c + 513
+     - last chirp start that can discard the capture
+   * - c + 1024
+     - the snapshot memories are still held by the estimator
+   * - c + 4100
+     - the fold is written and the memories are free
+
+A chirp start between c + 1024 and c + 4100 could find the memories either busy or free,
+and could read the bin before or after its fold. The model raises an error on such a
+stream instead of choosing, and also on a capture or estimate that runs past the end of
+the idle time. ``ESTIMATOR_CYCLES`` is compared only while no estimate has run.
+
+Model checks
+------------
+
+``python3 model/check_model.py`` runs the checks below, prints ``MODEL PASS`` and exits 0
+only when all pass. ``--perturb window``, ``--perturb fold-floor`` and ``--perturb
+fold-bin`` each break one rule of the model, and each makes the run print ``MODEL FAIL``
+and exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Content
+     - Result
+   * - window
+     - B and A for ``BRANCH_TAPS`` 4 to 8, windows inside cycles n-1 to n+1, taps summing
+       to zero and equal to the rounded Lagrange derivatives with at most one tap moved by 1
+     - pass
+   * - Farrow accuracy
+     - sine at 0.01 of the aggregate rate, 1800 LSB, mu from -0.5 to 0.5 in steps of 1/8,
+       at every L
+     - largest error 1.6 to 2.1 half LSB, bound 3.5 to 4.0
+   * - swap boundary (R1, R2)
+     - 200 cycles of random full-scale input with three swaps, compared with a
+       one-output-at-a-time reference at every L
+     - pass
+   * - fold weight floor (R20)
+     - 1,000 folds at one bin, then steady differences from 1 to 20 codes
+     - every fold moves each field by at least one code, never past the target
+   * - temperature ends (R7)
+     - fold bin and blend at codes 0, 15, 16, 4063, 4064, 4079, 4080 and 4095, and four
+       folds through the block at 4063 to 4095
+     - bins 0, 0, 1 and 127 for the rest, bin 0 untouched
+   * - muted input (R22)
+     - three constant sub-ADCs and one toggling by one LSB, calibrated bin
+     - two invalid estimates, gain, skew and confidence unchanged
+   * - preloaded correction (R9)
+     - tone at 0.137 of the aggregate rate with injected mismatch
+     - images from -36.2 to -71.5 dBc
+   * - closed loop
+     - both inputs of the design review's R3, 600 folds
+     - see below
+
+The Farrow bound for a sine of amplitude a (in LSB) at angular frequency w per aggregate
+sample is, in half LSB,
+2a (\|mu w\|^3 / 6 + \|mu\| e1 + mu^2 e2) + (1 + \|mu\| S1 + mu^2 S2) + (\|mu\| (1 + \|mu\| / 2) + 0.5) / 2 + 0.5.
+The first term is the remainder of the second-order expansion, with e1 and e2 the
+distance of the branch filters' responses (h1 and h2 over 4096) from jw and -w^2 / 2.
+The second is the input's rounding of half an LSB passed through the filter, with S1 and
+S2 the sums of the absolute taps over 4096. The last terms are the roundings of c1, c2,
+the two Horner products and the output. Each term is a worst case, so the bound holds for
+every sample, and at 0.01 of the rate it is dominated by rounding.
+
+Closed loop
+~~~~~~~~~~~
+
+The sub-ADC model samples a continuous input at the instant 4t + k + skew[k], applies its
+gain and offset error, adds triangular dither of up to 1 LSB and rounds to 12 bits. The
+injected mismatch is an offset of 4, -2, -5.5 and 1.5 LSB, a gain error of -2.5, 1.5, 3
+and -2 %, and a skew of -0.030, 0.040, 0.015 and -0.025 aggregate intervals. The table
+starts at default, chirps are 4,200 cycles apart at one temperature code, and every
+snapshot is folded.
+
+The tones are placed on whole periods of the 2,048 samples of a snapshot: 517/2048 for the
+one tone and 103/2048 and 915/2048 for the two tones, with equal powers. A tone at exactly
+0.25 of the rate is the same in every snapshot of a sub-ADC and cannot be told from an
+offset, and tones at exactly 0.05 and 0.45 are each other's interleaving image and cannot
+be told from an even and odd mismatch, so neither exact input is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - First snapshot, largest residual (offset, gain, skew)
+     - Residuals within 4, 8 and 64 from fold
+     - Images, first and last snapshot
+   * - one tone at 0.2524
+     - 88, 989, 1258
+     - 27
+     - -25.8 dBc, -67.2 dBc
+   * - two tones at 0.0503 and 0.4468
+     - 88, 988, 335
+     - 481
+     - -24.1 dBc, -24.8 dBc
+
+Both loops converge, and the residuals stay within the stated bounds to fold 600. The
+two-tone loop is slower because its skew residual is about four times smaller for the
+same skew, and it settles on skews that zero the estimator's correlation difference
+without lowering the images. At 0.45 of the aggregate rate the branch filters of L = 6
+give an effective delay of only 0.24 mu and an amplitude change of about -0.99 mu, so the
+upper tone lies outside the band that a second-order Farrow can correct.
+
+Test cases
+----------
+
+``python3 model/gen_cases.py`` writes every case into ``tests/cases/<case>/`` and prints
+its length and content. A case name limits the run to that case. The files are generated,
+and each begins with a comment line that says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Content
+   * - ``setup.hex``
+     - any
+     - 32-bit command words sent after reset and table initialization, before the stream
+   * - ``length.hex``
+     - 1
+     - number N of stimulus cycles
+   * - ``stimulus.hex``
+     - N
+     - {3'b0, ``adc_chirp``, ``temp_code``, ``adc_sample``} of input cycles 0 to N-1
+   * - ``expected.hex``
+     - N
+     - {7'b0, ``cor_chirp``, ``cor_sample``} for the same input cycles
+   * - ``registers.hex``
+     - 48
+     - registers 0x00 to 0x2F after the stream and 4,000 idle cycles
+   * - ``mask.hex``
+     - 48
+     - register bits to compare
+   * - ``table.hex``
+     - 512
+     - table word of sub-ADC k and bin b at line 128k + b after the same idle time
+
+The testbench sends the setup words, then a ``REG_READ`` of ``ID``, waits for its
+response and 40 more cycles, and then starts the stream. Before cycle 0 it drives zero
+samples, no chirp and the ``temp_code`` of cycle 0, and after cycle N-1 zero samples, no
+chirp and the last ``temp_code``. The set active before the first chirp of a stream is
+the default set, and the first chirp takes the set blended at the end of the last
+``TABLE_WRITE`` or of initialization. Every case has its first chirp within 10 cycles of
+cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+     - Content
+     - Covers
+   * - ``swap``
+     - 790
+     - two preloaded sets that differ in every field, 12 chirps 64 cycles apart with 9
+       set changes, ``temp_code`` changes between and at chirps, snapshots disabled, a
+       full-scale pattern that saturates lane 1 in 12 cycles
+     - R1, R2, ``SATURATION_COUNT``
+   * - ``mismatch``
+     - 1,500
+     - full-scale tone through the sub-ADC model with injected mismatch, corrected by a
+       preloaded set, snapshots disabled
+     - R9
+   * - ``workload``
+     - 17,510
+     - full-scale two tones at full rate, chirps 4,200 cycles apart, a capture, estimate
+       and fold at each of 5 chirps from a near-calibrated bin, no saturation
+     - R10, peak workload
+   * - ``converge``
+     - 21,710
+     - one tone with a large injected mismatch, table starting at default, 6 folds
+     - R3
+   * - ``muted``
+     - 4,910
+     - three constant sub-ADCs and one toggling by one LSB on a calibrated bin, 2
+       estimates
+     - R22, ``INVALID_COUNT``
+   * - ``skip``
+     - 10,000
+     - chirps 300 to 1,000 cycles after a capture start (skipped) and over 4,100 cycles
+       (captured), set-changing swaps 400 and 513 cycles into a capture (discarded and
+       restarted), one 514 cycles in (skipped), folds disabled
+     - R13, R21, ``SNAPSHOT_COUNT`` 3, ``SKIP_COUNT`` 4, ``DISCARD_COUNT`` 2
+   * - ``temperature``
+     - 34,310
+     - chirps at codes 0, 15, 16, 4063, 4064, 4079, 4080, 4095 and 2068, each folding and
+       blending, on bins preloaded with one empty neighbour, two empty bins and full bins
+     - R7
+
+Not covered
+-----------
+
+The cases run at ``BRANCH_TAPS`` = 6 only, and the other lengths are checked in the model
+alone. The value of ``ESTIMATOR_CYCLES`` is not compared, and no case places a chirp
+between 1,024 and 4,100 cycles after a capture start, where the outcome depends on the
+estimator's schedule. No case lets a fold meet an interpolator read, a ``TABLE_WRITE`` or
+a ``TABLE_READ`` on the same word, and none writes ``CONTROL`` during the stream. Packet
+errors, table readback, ``STATUS`` writes, the resets and the scan mode are outside the
+generated cases. The two-tone input of R3 converges in its residuals but not in its
+images, as described above.
