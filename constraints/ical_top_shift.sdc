@@ -1,0 +1,82 @@
+# scan shift: the tester drives both clock ports at 25 MHz
+set shift_period 40.0
+
+create_clock -name adc_clk -period $shift_period [get_ports adc_clk]
+create_clock -name seq_clk -period $shift_period [get_ports seq_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode holds test_mode and scan_en high, so every flop loads its scan input,
+# the memories are disabled and the reset pins reach the flops directly
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports cor_*]
+
+source /opt/signoff/sdc.tcl
+set adc [at_mean_arrival adc_clk]
+set seq [at_mean_arrival seq_clk]
+set port_delay [expr {0.4 * $shift_period}]
+
+# west, east and north ports of the sample clock
+set adc_inputs [get_ports {adc_sample[*] adc_chirp temp_code[*]}]
+set adc_outputs [get_ports {cor_sample[*] cor_valid cor_chirp}]
+set_input_delay {*}$adc -max $port_delay $adc_inputs
+set_input_delay {*}$adc -min 0.0 $adc_inputs
+set_output_delay {*}$adc -max $port_delay $adc_outputs
+set_output_delay {*}$adc -min 0.0 $adc_outputs
+
+# north edge, sequencer link
+set seq_inputs [get_ports {seq_cmd_valid seq_cmd_data[*] seq_rsp_ready}]
+set seq_outputs [get_ports {seq_cmd_ready seq_rsp_valid seq_rsp_data[*]}]
+set_input_delay {*}$seq -max $port_delay $seq_inputs
+set_input_delay {*}$seq -min 0.0 $seq_inputs
+set_output_delay {*}$seq -max $port_delay $seq_outputs
+set_output_delay {*}$seq -min 0.0 $seq_outputs
+
+# south edge, test ports; chain 8 shifts on seq_clk, the others on adc_clk
+set adc_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set adc_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$adc -max $port_delay $adc_test_inputs
+set_input_delay {*}$adc -min 0.0 $adc_test_inputs
+set_output_delay {*}$adc -max $port_delay $adc_test_outputs
+set_output_delay {*}$adc -min 0.0 $adc_test_outputs
+set_input_delay {*}$seq -max $port_delay [get_ports {scan_in[8]}]
+set_input_delay {*}$seq -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$seq -max $port_delay [get_ports {scan_out[8]}]
+set_output_delay {*}$seq -min 0.0 [get_ports {scan_out[8]}]
+
+# asynchronous resets
+set reset_bound [expr {0.4 * $shift_period}]
+
+# with test_mode high adc_rst_n reaches the adc_clk flops' clears directly; the
+# tester changes it only with the clocks stopped, so bound the wire and drop hold
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports adc_rst_n]
+set_false_path -hold -from [get_ports adc_rst_n]
+
+# with test_mode high seq_rst_n reaches the seq_clk flops' clears directly; the
+# tester changes it only with the clocks stopped, so bound the wire and drop hold
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports seq_rst_n]
+set_false_path -hold -from [get_ports seq_rst_n]
+
+# crossings between the unrelated clocks
+set crossing_bound $shift_period
+
+# adc_clk to seq_clk: the functional crossings stay asynchronous in shift, and no
+# scan chain crosses, so bound them by one period and drop hold
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks seq_clk]
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks seq_clk]
+
+# seq_clk to adc_clk: the same crossings in the other direction, bounded alike
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks seq_clk] -to [get_clocks adc_clk]
+set_false_path -hold -from [get_clocks seq_clk] -to [get_clocks adc_clk]
