@@ -1,0 +1,19 @@
+# commands of the tools that run the flow's steps; see tools/README.rst
+
+# synthesis
+GATESYN ?= gatesyn
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+SYNTHESIZE_UNITS = $(GATESYN) tools/units.tcl
+
+# placement and routing: OpenROAD's commands, one script a stage
+LAYPNR ?= laypnr
+PLACE_AND_ROUTE = $(LAYPNR) -exit
+
+# equivalence of the flow's last netlist with the RTL
+EQCHECK ?= eqcheck
+EQUIVALENCE_REFERENCE = $(GATESYN) ref
+EQUIVALENCE = $(EQCHECK) --config
+
+# pictures and the GDS merge run on the open tools
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
