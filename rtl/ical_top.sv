@@ -387,7 +387,8 @@ module ical_top (
     .cmd_data      (cmd_data),
     .rsp_valid     (rsp_valid),
     .rsp_ready     (rsp_ready),
-    .rsp_data      (rsp_data)
+    .rsp_data      (rsp_data),
+    .scan_en       (scan_en)
   );
 
   // packet decoder
