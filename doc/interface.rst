@@ -165,7 +165,8 @@ For sub-ADC k with active offset o, gain g and skew u, the samples pass these st
    ``c2 = (sum h2[j] * s[m + j] + 2048) >>> 12``, both 18-bit signed, with the taps below.
 5. Horner evaluation with mu in units of 2^-15:
    ``p = c1 + ((u * c2 + 16384) >>> 15)`` and
-   ``y = s[m] + ((u * p + 16384) >>> 15)``, in quarter LSBs.
+   ``y = s[m] + ((u * p + 16384) >>> 15)``, in quarter LSBs. p needs 19 bits and y 20 bits
+   (signed) for every L from 4 to 8, and neither is clamped.
 6. ``cor = sat((y + 1) >>> 1, 14)``, in half LSBs.
 
 The branch taps are the first derivative (h1) and half the second derivative (h2) at j = 0
@@ -267,8 +268,8 @@ estimator and the stored value v and confidence n of bin fb:
 4. The new field is v + step. The new confidence is min(n + 1, 65535).
 
 When the estimate is marked invalid (see below), only the offset is folded, and the gain,
-skew and confidence of the bin stay as they are. When ``CONTROL.FOLD_ENABLE`` is 0 no fold
-is made.
+skew and confidence of the bin stay as they are. Such a fold is still written and counts in
+``FOLD_COUNT``. When ``CONTROL.FOLD_ENABLE`` is 0 no fold is made.
 
 Snapshot and estimator
 ----------------------
@@ -313,7 +314,9 @@ floor((\|a\| + floor(b / 2)) / b), the residuals are
 * R_skew_k = sat(-rdiv(8192 D_k, P), 16) when valid, else 0
 
 The residual is measured on corrected samples, so its sign does not depend on the input's
-spectrum, and the closed loop converges for every input that the correlations see. No
+spectrum, and the loop drives the residual to zero for every input that the correlations
+see. How much of the mismatch that removes depends on how closely the branch filters follow
+the true derivatives at the input's frequencies. No
 limit is placed on the correlations, because a tone at a quarter of the sample rate has no
 adjacent correlation but still shows skew in D_k.
 
@@ -406,7 +409,8 @@ Each of these increments ``PACKET_ERROR_COUNT`` once and is otherwise dropped:
 
 * a header with operation 0, 5, 6 or 7;
 * a table header whose last bin would lie beyond 127 (its data words then count as stray);
-* a data word that arrives while no packet is open (a stray word);
+* a data word that arrives while no packet is open (a stray word), except while the
+  decoder drops words after a reset;
 * a header that arrives before the open ``TABLE_WRITE`` has all its data words. The bins
   already completed stay written, the incomplete bin is dropped, and the new header is then
   handled normally.
@@ -569,9 +573,11 @@ order or overlap.
    * - ``adc_rst_n`` falls
      - At once: ``cor_valid``, ``cor_chirp`` and ``cor_sample`` go to 0, and every
        register, counter, coefficient, capture and estimate of the ``adc_clk`` domain
-       returns to its reset value. Within three ``seq_clk`` edges ``seq_cmd_ready`` and
-       ``seq_rsp_valid`` fall, synchronously to ``seq_clk``. Words in both FIFOs and any
-       open packet are lost, including command words taken in those edges.
+       returns to its reset value. Within four ``seq_clk`` edges (three, plus one when a
+       synchronizer resolves late) ``seq_cmd_ready`` and ``seq_rsp_valid`` fall,
+       synchronously to ``seq_clk``. Command words in the FIFO, command words taken in
+       those edges and any open packet are lost. A response word already in the FIFO may
+       still be delivered in those edges, and is then a correct word.
    * - ``adc_rst_n`` rises
      - The table is initialized (64 cycles), then the interpolator runs once, so the first
        chirp start takes a set blended from the table. ``STATUS.ADC_RESET`` reads 1.
@@ -589,7 +595,9 @@ The running domain sees only synchronous changes: the other domain's reset reach
 through a synchronizer and acts as a synchronous clear. While any part of the path behind a
 port is in reset that port takes nothing: ``seq_cmd_ready`` and ``seq_rsp_valid`` are 0
 and ``cor_valid`` is 0. After either reset the packet decoder drops words until it sees a
-header, so a packet cut by a reset is lost as a whole.
+header, without counting them in ``PACKET_ERROR_COUNT``, so a packet cut by a reset is lost
+as a whole. Packets and ``TABLE_WRITE`` bins that were complete before the clear took effect
+are carried out, and no ``preload_done`` interpolation follows a cut ``TABLE_WRITE``.
 
 Scan test
 ---------

@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reviewers
+who had no part in it. Each finding below is a concrete failing case of the plan as it
+stood, and the plan was changed as the fix column says. Findings R19 to R22 come from a
+second review of the plan and were settled in the specification before the RTL was
+written. The last column names the check that covers each case and says where that check
+does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The swap strobe cannot come before the ``adc_chirp`` input flop, so the active
+       registers load one edge after the first samples of a chirp pass the offset stage,
+       and the first cycle of every chirp is corrected by the old set.
+     - high
+     - While the strobe is high, stage 1 takes the shadow set through a 2:1 select, and
+       the active registers load at the next edge.
+     - bench case ``swap``, bit-exact against the model
+   * - R2
+     - Near a chirp boundary the Farrow window holds neighbours corrected by both sets, so
+       L - 1 outputs cannot match a one-set model.
+     - high
+     - Each window sample keeps its own offset and gain, and mu is the output's own; the
+       specification, model and bench use this rule.
+     - bench case ``swap``, bit-exact at every boundary output
+   * - R3
+     - A raw-sample skew estimate scales with the input's autocorrelation slope, so two
+       inputs with equal powers give skew estimates 3.2 times apart.
+     - high
+     - The snapshot captures corrected outputs, the estimator measures the residual, and
+       the fold moves the bin toward the applied value plus the residual.
+     - model check of the closed loop on both inputs; bench cases ``converge`` and
+       ``workload``
+   * - R4
+     - A readback cannot stream if ``seq_rsp_ready`` only enters a flop: with ready held
+       high every word is taken twice, and with back-pressure one is lost.
+     - high
+     - ``seq_rsp_ready`` drives the response register's load enable and the FIFO read
+       pointer directly.
+     - bench readback bursts under every ready pattern, FIFO full and empty
+   * - R5
+     - A reset of one domain in mid-packet leaves the other mid-packet: a data word read
+       as a header, a stale readback word, a Gray pointer that jumps.
+     - high
+     - Headers have bit 31 set and data words clear; the decoder drops words until a
+       header after any reset; each domain's reset reaches the other through a
+       synchronizer; a ``seq_clk`` reset clears the decoder and response path; a sticky
+       status bit records an ``adc_clk`` reset.
+     - bench reset tests at every word of a preload and of a readback, and an access in
+       the first cycle after each reset
+   * - R6
+     - A fold between its read and write lets a preload of the same word in, and the fold
+       then overwrites it from the old word, an outcome of neither order.
+     - high
+     - Per-operation arbitration: a fold holds its four macros from read to write, and
+       preload and readback move whole words.
+     - bench preload and readback swept over every cycle of a fold
+   * - R7
+     - The nearest bin for codes 4080 to 4095 is 128, whose address wraps to bin 0, and
+       the zero-confidence rule is circular when both bins are empty.
+     - medium
+     - Fold bin min(b + c[4], 127); at b = 127 read bins 126 and 127 and use 127 alone;
+       substitute only when exactly one bin is empty.
+     - model check and bench case ``temperature`` at codes 0, 15, 16, 4063, 4064, 4079,
+       4080 and 4095
+   * - R8
+     - A window of 4n+k-L/2+1 to 4n+k+L/2 has L - 1 samples for odd L and no centre
+       sample for even L.
+     - medium
+     - Window m - floor((L-1)/2) to m + ceil((L-1)/2) with c0 the own sample.
+     - model check at L = 4 to 8; bench at L = 6
+   * - R9
+     - The table fields can be read as measured errors or as corrections; a gain of 0.98
+       stored as a measurement doubles the error.
+     - medium
+     - The fields are the lane's operands.
+     - bench case ``mismatch``, an injected mismatch corrected by a preloaded table
+   * - R10
+     - With the output at input scale plus two fraction bits, any gain above 1.0 clips the
+       full-scale two-tone workload.
+     - medium
+     - ``cor_sample`` is in half input LSBs, so twice the input's full scale fits.
+     - ``SATURATION_COUNT`` checked on the sustained workload run
+   * - R11
+     - Counted from the input pins to the downstream register, the 12-edge pipeline is 13
+       cycles, exactly the limit.
+     - medium
+     - Latency is defined that way, and an added stage must be paid for by merging two.
+     - ``FIGURE latency_cycles`` in every bench run that measures it
+   * - R12
+     - The first chirp after reset or after a preload is never corrected, because a set
+       computed at one chirp start is taken at the next.
+     - medium
+     - The interpolator also runs when table initialization or a preload ends.
+     - bench: first chirp after reset and after a preload
+   * - R13
+     - For chirp periods under about 4,000 cycles the estimator still holds the snapshot
+       memories, so snapshots are skipped.
+     - medium
+     - The estimator reads the snapshot once and releases the memories; a chirp start
+       that finds them busy counts as skipped.
+     - bench case ``skip``, with periods on both sides of the bound
+   * - R14
+     - TopMetal1 edge bars for both rails on one layer enclose the other rail's straps,
+       and a Metal5 fallback bar drops 12 mV of the 19.2 mV budget.
+     - high
+     - One TopMetal1 bar for each rail on each edge, one outboard of the other, with
+       Metal5 jumpers sized for their current where a strap or tap crosses the other
+       rail's bar.
+     - sign-off IR drop and the project's current-density script, per rail (not run yet)
+   * - R15
+     - With all eight table SRAMs' data leaving one side of the table area, about 800
+       nets need over 90% of the free Metal5 tracks.
+     - high
+     - Slices pair (k, 0) and (k, 1) across one channel and blend there, with the columns
+       at the west and east ends.
+     - global-route overflow at the first placement; floorplan check in CI
+   * - R16
+     - The slow-corner Liberty asks for 0.8 to 1.05 ns of hold on SRAM inputs against
+       about 0.37 ns from a neighbouring flop, so about 700 inputs fail hold.
+     - high
+     - Hold repair with the slow corner loaded, about 700 delay cells budgeted in the
+       channels.
+     - sign-off hold at the slow corner (not run yet)
+   * - R17
+     - The ``seq_clk`` domain holds 360 to 400 flops against about 700 per ``adc_clk``
+       chain, so a 10% balance over nine chains always fails.
+     - medium
+     - The balance applies to the eight ``adc_clk`` chains; chain 8 is no longer.
+     - scan check in CI and the scan-shift simulation (not written yet)
+   * - R18
+     - 0.60 mm2 of cells allows only about 5,400 scan flops, and tie and hold cells were
+       left out, so the stated core ran at 54.5% and the bands overran its height.
+     - medium
+     - Core planned at about 2.39 mm2 (1,960 x 1,225 um), bands re-split, outline fixed
+       at RTL freeze from the measured netlist.
+     - placement utilization in the CI floorplan check
+   * - R19
+     - A reset of one domain asynchronously clears flops that drive running logic in the
+       other: a table write can reach a wrong address, and the running sequencer sees
+       ``seq_cmd_ready`` drop at any point of its cycle.
+     - high
+     - The other domain's reset reaches the running domain through a synchronizer as a
+       synchronous clear; an issued table access completes, an incomplete bin is dropped.
+     - bench resets swept over every cycle of a crossing
+   * - R20
+     - A fold weighted by an unbounded confidence count stops moving after about 1,000
+       folds, so later drift is never corrected.
+     - high
+     - The fold weight is never below 1/16, and a lasting difference moves the field by
+       at least one code.
+     - model check after 1,000 folds
+   * - R21
+     - A swap during a capture or estimate gives the fold a wrong base value (aiming at
+       200 codes for a true 100).
+     - high
+     - The capture saves the set in use at its start and the fold uses it; a swap that
+       changes the set during a capture discards it.
+     - bench case ``skip`` (discard and restart)
+   * - R22
+     - A muted or very weak input folds undefined gain and skew estimates into a
+       calibrated table.
+     - medium
+     - The estimate is invalid below a power limit or when one sub-ADC's power is under a
+       quarter of the mean; then only the offset is folded.
+     - model check and bench case ``muted``
+   * - R23
+     - Two tones near 0.05 and 0.45 of the aggregate rate (the second input of R3, moved
+       off the exact values, which are each other's interleaving image): at 0.45 the
+       six-tap Lagrange branch filters give 0.24 of the intended delay and a gain error
+       of about -0.99 mu, so the loop settles where the estimator's correlation difference
+       is zero while the images stay at about -25 dBc.
+     - high
+     - None yet. Branch taps designed for the band in use (least squares or equiripple
+       up to about 0.45 of the rate, with L = 8) would serve; the change moves the
+       specification's tap table and is open.
+     - model closed-loop check, which prints the image level of both inputs

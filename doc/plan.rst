@@ -1,0 +1,301 @@
+Pearlfish-ICAL implementation plan
+==================================
+
+Pearlfish-ICAL (``ical_top``) sits between a four-way time-interleaved 12-bit ADC and the
+decimation filters of a 77 GHz radar receive channel. It corrects the offset, gain and
+timing skew of each sub-ADC at 470 MS/s aggregate and tracks the mismatch blindly over
+temperature. It is one flat block in IHP SG13G2 with twelve SRAM macros, clocked at
+117.5 MHz. The ports, registers and arithmetic are defined in the interface specification;
+this document covers the architecture, floorplan, clocking and the derivation of the main
+sizes and margins.
+
+Architecture
+------------
+
+Samples flow west to east through four correction lanes, one per sub-ADC. The lanes take
+their coefficients from shadow registers that the interpolator loads from the temperature
+table, and all four swap to the new set at a chirp start. In the background the snapshot
+unit captures 512 corrected samples of each lane, the blind estimator derives the residual
+offset, gain and skew from them, and the table folds the result into the bin of the
+temperature at which the snapshot was taken. The sequencer reaches the registers and the
+table through an asynchronous link on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - correction lane (4)
+     - ``ical_lane``
+     - offset, gain, lane exchange, Farrow branch filters and Horner evaluation, shadow and
+       active coefficients
+   * - snapshot
+     - ``ical_snapshot``
+     - capture of 512 outputs per lane into four 512x16 SRAMs, with the coefficient set and
+       temperature in use
+   * - estimator
+     - ``ical_estimator``
+     - sums, powers and adjacent cross-correlations with two multipliers, residuals by a
+       sequential divider
+   * - table
+     - ``ical_table``, ``ical_table_slice`` (4)
+     - initialization, arbitration, fold and blend; slice k holds the even and odd bin SRAMs
+       of sub-ADC k
+   * - interpolator
+     - ``ical_interp``
+     - start events, blend request, shadow load and the ready flag
+   * - sequencer interface
+     - ``ical_seq_link``, ``ical_packet``, ``ical_regs``
+     - crossing FIFOs and reset crossing, packet decoder, register file
+   * - wrappers
+     - ``ical_sram_512x16``, ``ical_sram_64x64``, ``ical_clock_gate``, ``ical_sync``,
+       ``ical_reset_sync``
+     - macro and cell boundaries
+
+Correction pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge that registers a sample at the west port. The latency
+limit of 13 cycles counts to the downstream register, one edge after the output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register at the west edge, chirp register, swap strobe formed
+   * - 1
+     - offset subtract, shadow or active set selected by the swap strobe
+   * - 2, 3
+     - gain multiply
+   * - 4
+     - exchange: every lane registers the neighbours' samples that its window needs
+   * - 5
+     - window complete (cycles n-1, n and n+1)
+   * - 6, 7
+     - branch filters c1 and c2
+   * - 8 to 11
+     - Horner evaluation, two multiplies of two stages
+   * - 12
+     - round and saturate into the output register at the east edge
+   * - 13
+     - taken by the decimation filter
+
+There is no spare stage. A stage added anywhere on this path must be paid for by merging
+two others.
+
+Branch filter length
+~~~~~~~~~~~~~~~~~~~~
+
+``BRANCH_TAPS`` sets the length L of both branch filters. The window of sample m is
+m - floor((L - 1) / 2) to m + ceil((L - 1) / 2), which stays within one cycle either side
+for L from 4 to 8, so L changes the cell count and the filter response but never the
+throughput or the latency. The design uses L = 6.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+   * - snapshot
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 4
+     - 236.8 x 191.34
+   * - temperature table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 8
+     - 784.48 x 64.36
+
+The slow-corner clock-to-output of the macros is 5.2 ns (64x64) and 6.3 ns (512x16). Of
+the 8.26 ns left after the 250 ps setup uncertainty, a read leaves 3.0 ns and 1.9 ns for
+wire, clock skew and the capture flop's setup. Read data therefore goes straight into a
+flop beside the macro, and every computation on it starts in the next cycle. On the input
+side the slow-corner Liberty asks for 0.8 to 1.05 ns of hold on address and data, against
+about 0.37 ns of clock-to-output from a neighbouring flop. Each driven SRAM input needs
+about 0.75 ns of hold delay at the slow corner, about 700 delay cells in all, so hold repair
+runs with the slow corner loaded.
+
+Timing budgets
+--------------
+
+The sign-off corner for setup is slow (1.08 V, 125 C) with maximum RC, 250 ps of
+uncertainty and 5% OCV on cells and nets. Hold is checked at the slow and fast corners with
+50 ps. A register-to-register stage has 8.26 ns less the capture flop's setup, the derate
+on the launch path and the scan multiplexer of the capture flop (about 0.2 ns), so each
+stage is designed for about 6.5 ns of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Left inside the block
+   * - west inputs (``adc_sample``, ``adc_chirp``)
+     - 3.4 ns after ``adc_clk``
+     - 4.86 ns from pin to the input register, which sits at the west edge
+   * - east outputs (``cor_*``)
+     - 4.3 ns before the next ``adc_clk``
+     - 3.96 ns for clock-to-output and the wire from the output register at the east edge
+   * - ``temp_code``
+     - 4.6 ns after ``adc_clk``
+     - 3.66 ns from the north pins to their register in the middle strip
+   * - sequencer link
+     - 5.6 ns on ``seq_clk``
+     - 6.65 ns, including the ``seq_rsp_ready`` path into the response register's load
+       enable and the FIFO read pointer
+   * - scan ports
+     - 40% of the period in each mode
+     - 60% of the period
+
+Port budgets count from the mean clock arrival at the port registers, so the input and
+output registers of each edge are clocked from one leaf region of the tree.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The logic is estimated at 0.66 mm2 of cells: about 6,000 scan flops of 63.5 um2
+(``sg13g2_sdfrbpq_1``) make 0.38 mm2, and the combinational logic, tie cells for the 1,900
+tied SRAM pins and the SRAM hold delays make the rest. The twelve macros take 0.585 mm2
+(4 x 45,309 um2 and 8 x 50,489 um2). At 52% starting utilization the core is
+(0.66 + 0.585) / 0.52 = 2.39 mm2, which at 1.6:1 gives 1,960 x 1,225 um. The outline is
+fixed at RTL freeze from the netlist of that time.
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - north
+     - about 430 um
+     - two columns of table SRAMs at the west and east ends (slices 0 and 1 west, 2 and 3
+       east), each slice the pair (k, 0) R0 above (k, 1) MX around a 70 um channel with
+       the slice's flops, hold delays and fold and blend datapath; between the columns a
+       390 um strip with the sequencer interface, registers, table arbiter and
+       interpolator, under the north pins
+   * - middle
+     - about 550 um
+     - the four lanes as horizontal strips, input registers west, output registers east
+   * - south
+     - about 245 um
+     - the four snapshot SRAMs side by side (MX, pins north), their channel with hold
+       delays and read flops above them, the estimator beside and above; the reset
+       synchronizers and the clock entry at the southwest corner
+
+A column is 784.5 um wide and two of them with the middle strip take 1,959 um. Two slices
+of 2 x 64.36 um plus their channels give about 400 um of the north band. The four snapshot
+macros take 947 um of the south band's width and 191 um of its height.
+
+Only the blended offset, gain and skew (48 bits per sub-ADC), the fold inputs and the
+preload and readback words leave a slice, so no net has to cross a macro. The north pins
+sit over the middle strip only, since no upright route crosses a macro. The scan pins sit
+on the south edge near the west.
+
+Clocking
+--------
+
+``adc_clk`` enters at the southwest corner. Insertion delay must stay at or below 3.0 ns
+and skew at or below 0.6 ns at every corner over all sinks, macro clock pins included. The
+farthest sinks, the northeast table SRAMs and the east output registers, lie about 3.1 mm
+of Manhattan distance from the root. The tree is therefore a placed trunk on Metal4 and
+Metal5 with double-width, double-spacing wires from the corner to a tap in the middle of
+the core, and from there one tap for each region, with the tree builder run below the taps.
+With a repeater about every 350 um (about 140 ps each at the slow corner) the trunk takes
+about 1.3 ns, and three or four levels below the taps about 0.8 ns, which leaves about
+0.9 ns of the insertion limit for the corner and load spread.
+
+``seq_clk`` enters on the north edge and serves only the middle strip of the north band.
+The swap strobe is one register that reaches every lane's coefficient flops within the
+cycle, so the lanes' coefficient registers share the middle band's leaf regions.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - cell rails
+   * - Metal5
+     - horizontal straps, at least two over each macro's supply pins (VDD on the lower
+       39 um of a table SRAM, VDDARRAY on the upper 19 um), and short jumpers where a
+       strap of one rail passes the other rail's edge bar
+   * - TopMetal1
+     - vertical straps over the core, one bar for each rail along the north and south
+       edges, one outboard of the other, and the taps
+
+The chip grid lands at five TopMetal1 taps per rail, the block's only supply pins: three on
+the north edge centred at 1/6, 1/2 and 5/6 of the die width, two on the south edge at 1/4
+and 3/4, with VDD 15 um west of each centre and VSS 15 um east.
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+The peak workload is planned at about 60 mW (flop clock pins 18 mW, clock nets 5, logic
+25, four 512x16 reads each cycle 12), or 50 mA per rail at 1.2 V. The static drop limit is
+2% at 1.25 times that power. A static drop scales with current, so the limit is held as
+1.6% of 1.2 V (19.2 mV) at the peak workload's own power.
+
+The current-density limit is 70% of the technology LEF's DC limit at 1.25 times the peak
+power, 62.5 mA per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conductor
+     - LEF limit
+     - 70%
+     - Consequence at 62.5 mA per rail
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+     - a tap carries at most about 25 mA (one edge's share), so taps and bars of 10 um
+       have four times the margin
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.98 mA
+     - at least 26 cuts where a tap or a strap joins a Metal5 jumper
+   * - Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+     - a jumper carrying one strap's current (under 5 mA) needs 3.6 um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.28 mA
+     - rail and macro-pin via stacks carry well under 0.1 mA each
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+     - a rail fed from straps 100 um apart carries under 0.01 mA
+
+Along a TopMetal1 strap 10 um wide and 1,225 um long, fed at both ends and loaded evenly
+with 2.5 mA, the drop is I R / 8, about 0.8 mV. The edge bars carry each edge's share from
+its taps to the straps, and a 15 um bar drops about 6 mV between two taps. The rails, via
+stacks and Metal5 add under 1 mV, so the grid is planned at under 10 mV of the 19.2 mV
+limit.
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1``. Eight chains run on ``adc_clk``, balanced to within
+10% in length, and one on ``seq_clk`` (chain 8), no longer than they are. The ``seq_clk``
+domain holds too few flops for a tenth of the total, so the balance applies to the
+``adc_clk`` chains alone. Chains are stitched by placement after a first global placement,
+and none ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with the
+test enable on ``scan_en``. In test mode the reset synchronizers are bypassed, and every
+SRAM is disabled while ``scan_en`` is 1.
