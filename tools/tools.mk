@@ -10,9 +10,7 @@ LAYPNR ?= laypnr
 PLACE_AND_ROUTE = $(LAYPNR) -exit
 
 # equivalence of the flow's last netlist with the RTL
-EQCHECK ?= eqcheck
-EQUIVALENCE_REFERENCE = $(GATESYN) ref
-EQUIVALENCE = $(EQCHECK) --config
+EQUIVALENCE_CHECK = tools/eqcheck.sh
 
 # pictures and the GDS merge run on the open tools
 OPENROAD ?= openroad
