@@ -1,0 +1,102 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := ical_top
+BUILD := build/$(DESIGN)
+HASHES := $(BUILD)/hash
+LOGS := $(BUILD)/logs
+
+# each run of the flow uses four threads
+export FLOW_THREADS := 4
+export FLOW_BUILD := $(BUILD)
+export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+
+include tools/tools.mk
+
+# sources: the file list of design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all synth floorplan pins scan power place_global place_detail route_global placed \
+        early check_floorplan eqcheck ci clean bench model coverage FORCE
+
+all: placed
+
+# a stamp that moves only when its file's content changes, so a stage runs
+# again only when one of its inputs really differs
+$(HASHES)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+hashed = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(FLOW_SDC)
+
+# synthesis
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+export FLOW_NETLIST := $(NETLIST)
+
+$(NETLIST): $(call hashed,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	@mkdir -p $(LOGS) $(BUILD)/synth
+	$(SYNTHESIZE) $(DESIGN) $(BUILD)/synth $(FLOW_SDC) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log
+	$(SYNTHESIZE_UNITS) $(DESIGN) $(BUILD)/synth/units.txt $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/1_units.log 2>&1
+
+synth: $(NETLIST)
+
+# layout stages, each from the database of the one before
+# $(1) stage, $(2) script, $(3) inputs
+define stage
+$(BUILD)/$(1).odb: $(call hashed,$(3) flow/$(2).tcl $(FLOW_COMMON))
+	@mkdir -p $(LOGS)
+	$(PLACE_AND_ROUTE) flow/$(2).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,2_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,3_pins,pins,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,4_scan,scan_swap,$(BUILD)/3_pins.odb))
+$(eval $(call stage,5_power,power,$(BUILD)/4_scan.odb flow/power_edges.tcl))
+$(eval $(call stage,6_place_global,place_global,$(BUILD)/5_power.odb))
+$(eval $(call stage,7_place_detail,place_detail,$(BUILD)/6_place_global.odb))
+$(eval $(call stage,8_route_global,route_global,$(BUILD)/7_place_detail.odb))
+
+floorplan: $(BUILD)/2_floorplan.odb
+pins: $(BUILD)/3_pins.odb
+scan: $(BUILD)/4_scan.odb
+power: $(BUILD)/5_power.odb
+place_global: $(BUILD)/6_place_global.odb
+place_detail: $(BUILD)/7_place_detail.odb
+route_global: $(BUILD)/8_route_global.odb
+
+# slow-corner timing and utilization after the first global route, and the DEF
+# for the early sign-off
+$(BUILD)/placed.def: $(call hashed,$(BUILD)/8_route_global.odb flow/report_placed.tcl $(FLOW_COMMON))
+	$(PLACE_AND_ROUTE) flow/report_placed.tcl 2>&1 | tee $(LOGS)/placed.log
+
+placed: $(BUILD)/placed.def
+
+# the placed database against the floorplan and scan targets
+check_floorplan: $(BUILD)/6_place_global.odb
+	$(PLACE_AND_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# constraints and taps of the placed design, before routing
+early: $(BUILD)/6_place_global.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place_global.def
+
+# the netlist of global placement against the RTL, in functional mode
+eqcheck: $(BUILD)/6_place_global.odb
+	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/6_place_global.v $(BUILD)/synth/stages \
+	  $(BUILD)/eqcheck $(RTL_FILES) 2>&1 | tee $(LOGS)/eqcheck.log
+
+# what CI runs of the flow
+ci: place_global check_floorplan eqcheck early
+
+# targets of others
+bench:
+model:
+coverage:
+
+clean:
+	rm -rf $(BUILD)

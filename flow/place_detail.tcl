@@ -1,0 +1,17 @@
+source flow/load.tcl
+load_stage 6_place_global
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# fan-out and slew, scan_en's buffer tree among them
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+save_stage 7_place_detail

@@ -1,0 +1,106 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set table_sram RM_IHPSG13_1P_64x64_c2_bm_bist
+set snapshot_sram RM_IHPSG13_1P_512x16_c2_bm_bist
+set macro_masters [list $table_sram $snapshot_sram]
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# run
+set design_top ical_top
+set build_dir $::env(FLOW_BUILD)
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set func_sdc $::env(FLOW_SDC)
+
+# cells
+set flop_cell sg13g2_dfrbpq_1
+set scan_flop_cell sg13g2_sdfrbpq_1
+set hold_cell sg13g2_dlygate4sd3_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*_1
+}
+
+# floorplan size: cells and macros over the core at first placement
+set utilization 0.52
+set die_aspect 1.6
+# hold delays planned at the SRAM inputs
+set planned_hold_cells 700
+# die margin: the north and south edges carry the supply bars
+set core_margin_x 10.08
+set core_margin_y 45.36
+
+# north band: two table columns flush with the west and east core edges
+set table_channel 70.0
+set slice_gap 10.0
+set table_columns {
+  west {u_table.u_slice_0 u_table.u_slice_1}
+  east {u_table.u_slice_2 u_table.u_slice_3}
+}
+# least room between the columns for the sequencer interface and registers
+set middle_strip_min 250.0
+
+# south band: snapshot SRAMs side by side on the south edge, pins north
+set snapshot_srams {u_snapshot.u_sram_0 u_snapshot.u_sram_1 u_snapshot.u_sram_2 u_snapshot.u_sram_3}
+set snapshot_west_offset 200.0
+set snapshot_spacing 20.0
+
+# keep-out around every macro, and the band free of cells over the table pins
+set macro_halo 4.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_corner_reach 120.0
+set north_pin_inset 20.0
+set test_pin_span 200.0
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# placement
+set place_density 0.60
+
+# power grid
+set supply_volts 1.2
+set peak_power_mw 60.0
+set power_scale 1.25
+set current_share 0.70
+set rail_width 0.44
+set core_strap_width 3.0
+set core_strap_pitch 75.6
+set core_strap_offset 18.9
+set macro_strap_width 4.0
+# Metal5 straps over the SRAM supply pins, by master and orientation:
+# {net first pitch count} from the macro's lower edge
+set macro_straps {
+  RM_IHPSG13_1P_64x64_c2_bm_bist,R0 {
+    VDD 3 12 3  VDD 48 9 2  VSS 9 12 3
+  }
+  RM_IHPSG13_1P_64x64_c2_bm_bist,MX {
+    VDD 33.36 12 3  VDD 3.36 9 2  VSS 27.36 12 3
+  }
+  RM_IHPSG13_1P_512x16_c2_bm_bist,MX {
+    VDD 155 12 3  VDD 5 24 6  VSS 17 24 8
+  }
+}
+# taps on TopMetal1: north at 1/6, 1/2, 5/6 of the die width, south at 1/4, 3/4
+set north_taps {0.1667 0.5 0.8333}
+set south_taps {0.25 0.75}
+set tap_offset 15.0
+set tap_width 20.0
+set tap_depth 8.0
+set bar_width 10.0
+set bar_gap 3.0
+# the inboard bar of each edge, the other rail's bar lies outboard
+set inboard_net VDD
+set outboard_net VSS
