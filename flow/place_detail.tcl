@@ -8,6 +8,9 @@ repair_design
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# long placed wires on late paths, with ideal clocks
+repair_timing -setup -skip_pin_swap
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,7 +5,7 @@ check_unconstrained
 check_macros
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # buffers of timing-driven placement join the supplies too; the cells are not
 # on rows yet, so the grid itself is checked after legalization

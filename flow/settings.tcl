@@ -65,7 +65,7 @@ set test_pin_span 200.0
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
 # placement
 set place_density 0.60

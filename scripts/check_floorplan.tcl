@@ -261,10 +261,11 @@ set scan_enable [$block findNet scan_en]
 set self_loops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $flop_cell} {
+  if {[string match sg13g2_dfrbp* $master]} {
     incr plain
   }
-  if {$master ne $scan_flop_cell} continue
+  # the scan flop, or its larger size after timing repair
+  if {![string match [string range $scan_flop_cell 0 end-1]* $master]} continue
   incr flops
   set enable [[$inst findITerm SCE] getNet]
   set data [[$inst findITerm SCD] getNet]
