@@ -18,7 +18,7 @@ include tools/tools.mk
 # sources: the file list of design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan pins scan power place_global place_detail route_global placed \
+.PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         early check_floorplan eqcheck ci clean bench model coverage FORCE
 
 all: placed
@@ -59,39 +59,41 @@ $(eval $(call stage,3_pins,pins,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,4_scan,scan_swap,$(BUILD)/3_pins.odb))
 $(eval $(call stage,5_power,power,$(BUILD)/4_scan.odb flow/power_edges.tcl))
 $(eval $(call stage,6_place_global,place_global,$(BUILD)/5_power.odb))
-$(eval $(call stage,7_place_detail,place_detail,$(BUILD)/6_place_global.odb))
-$(eval $(call stage,8_route_global,route_global,$(BUILD)/7_place_detail.odb))
+$(eval $(call stage,7_scan_chains,scan_stitch,$(BUILD)/6_place_global.odb))
+$(eval $(call stage,8_place_detail,place_detail,$(BUILD)/7_scan_chains.odb))
+$(eval $(call stage,9_route_global,route_global,$(BUILD)/8_place_detail.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
 pins: $(BUILD)/3_pins.odb
 scan: $(BUILD)/4_scan.odb
 power: $(BUILD)/5_power.odb
 place_global: $(BUILD)/6_place_global.odb
-place_detail: $(BUILD)/7_place_detail.odb
-route_global: $(BUILD)/8_route_global.odb
+scan_chains: $(BUILD)/7_scan_chains.odb
+place_detail: $(BUILD)/8_place_detail.odb
+route_global: $(BUILD)/9_route_global.odb
 
 # slow-corner timing and utilization after the first global route, and the DEF
 # for the early sign-off
-$(BUILD)/placed.def: $(call hashed,$(BUILD)/8_route_global.odb flow/report_placed.tcl $(FLOW_COMMON))
+$(BUILD)/placed.def: $(call hashed,$(BUILD)/9_route_global.odb flow/report_placed.tcl $(FLOW_COMMON))
 	$(PLACE_AND_ROUTE) flow/report_placed.tcl 2>&1 | tee $(LOGS)/placed.log
 
 placed: $(BUILD)/placed.def
 
-# the placed database against the floorplan and scan targets
-check_floorplan: $(BUILD)/6_place_global.odb
+# the placed and stitched database against the floorplan and scan targets
+check_floorplan: $(BUILD)/7_scan_chains.odb
 	$(PLACE_AND_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # constraints and taps of the placed design, before routing
-early: $(BUILD)/6_place_global.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_place_global.def
+early: $(BUILD)/7_scan_chains.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_scan_chains.def
 
-# the netlist of global placement against the RTL, in functional mode
-eqcheck: $(BUILD)/6_place_global.odb
-	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/6_place_global.v $(BUILD)/synth/stages \
+# the stitched netlist of global placement against the RTL, in functional mode
+eqcheck: $(BUILD)/7_scan_chains.odb
+	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/7_scan_chains.v $(BUILD)/synth/stages \
 	  $(BUILD)/eqcheck $(RTL_FILES) 2>&1 | tee $(LOGS)/eqcheck.log
 
 # what CI runs of the flow
-ci: place_global check_floorplan eqcheck early
+ci: scan_chains check_floorplan eqcheck early
 
 # targets of others
 bench:

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage 6_place_global
+load_stage 7_scan_chains
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # fan-out and slew, scan_en's buffer tree among them
@@ -17,4 +17,4 @@ check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
 
-save_stage 7_place_detail
+save_stage 8_place_detail

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage 8_route_global slow
+load_stage 9_route_global slow
 
 # slow corner alone, derated, with the SDC's uncertainty
 estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage 7_place_detail
+load_stage 8_place_detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 foreach {layer adjustment} $layer_adjustments {
@@ -7,4 +7,4 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -allow_congestion -congestion_report_file $build_dir/congestion.rpt -verbose
 
-save_stage 8_route_global
+save_stage 9_route_global

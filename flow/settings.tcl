@@ -104,3 +104,9 @@ set bar_gap 3.0
 # the inboard bar of each edge, the other rail's bar lies outboard
 set inboard_net VDD
 set outboard_net VSS
+
+# scan chains: eight on adc_clk, the last one on seq_clk, stitched by placement
+set adc_chains 8
+set seq_chain 8
+set chain_buffer sg13g2_buf_2
+set synchronizer_first_stage *stage1_q*

@@ -1,8 +1,8 @@
 # holds a placed database and the flow's settings to the floorplan and scan targets
-# env: FLOW_BUILD, CHECK_STAGE (default 6_place_global)
+# env: FLOW_BUILD, CHECK_STAGE (default 7_scan_chains)
 source flow/settings.tcl
 
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_place_global"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_scan_chains"}]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {
@@ -122,7 +122,7 @@ foreach {name inst} $macros {
     }
   }
 }
-set legal [expr {$stage ne "6_place_global"}]
+set legal [expr {$stage ni {6_place_global 7_scan_chains}}]
 if {$legal} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -295,9 +295,111 @@ if {$plain} {
 }
 result scan [expr {![llength $faults]}] \
   "$flops scan flops[expr {[llength $faults] ? ": [join $faults {; }]" : ""}]"
-if {$self_loops} {
-  puts "note  chains         $self_loops of $flops scan inputs still on their own flop's output (not stitched)"
+
+# chains: from each scan_in through the flops' scan inputs to its scan_out
+proc next_hop {net depth} {
+  # the scan flop or output port that this net reaches through buffers
+  global scan_flop_cell
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list flop [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  if {$depth > 6} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {_(buf|inv)_} [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set found [next_hop [$out getNet] [expr {$depth + 1}]]
+          if {[llength $found]} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return {}
 }
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+set faults {}
+set lengths {}
+set stitched 0
+for {set k 0} {$k <= $seq_chain} {incr k} {
+  set net [$block findNet "scan_in\[$k\]"]
+  set length 0
+  set tail ""
+  set domains {}
+  while {$net ne "NULL" && $length <= $flops} {
+    set hop [next_hop $net 0]
+    if {![llength $hop]} {
+      break
+    }
+    lassign $hop kind target
+    if {$kind eq "port"} {
+      break
+    }
+    incr length
+    set tail [$target getName]
+    dict set domains [clock_root [$target findITerm CLK]] 1
+    set net [[$target findITerm Q] getNet]
+  }
+  if {$length == 0} {
+    lappend faults "scan_in\[$k\] reaches no flop"
+    continue
+  }
+  incr stitched $length
+  if {$kind ne "port" || $target ne "scan_out\[$k\]"} {
+    lappend faults "chain $k does not end on scan_out\[$k\]"
+  }
+  if {[string match $synchronizer_first_stage $tail]} {
+    lappend faults "chain $k ends on $tail, a synchronizer's first stage"
+  }
+  set wanted [expr {$k == $seq_chain ? "seq_clk" : "adc_clk"}]
+  if {[dict keys $domains] ne $wanted} {
+    lappend faults "chain $k is clocked by [dict keys $domains], not $wanted"
+  }
+  dict set lengths $k $length
+}
+if {[dict size $lengths] == $adc_chains + 1} {
+  set adc [lmap k [lsort -integer [dict keys $lengths]] { expr {$k == $seq_chain ? [continue] : [dict get $lengths $k]} }]
+  set shortest [tcl::mathfunc::min {*}$adc]
+  set longest [tcl::mathfunc::max {*}$adc]
+  if {$longest > 1.1 * $shortest} {
+    lappend faults "adc_clk chains from $shortest to $longest flops"
+  }
+  if {[dict get $lengths $seq_chain] > $shortest} {
+    lappend faults "chain $seq_chain is longer than the adc_clk chains"
+  }
+}
+if {$stitched != $flops} {
+  lappend faults "$stitched of $flops scan flops on chains"
+}
+result chains [expr {![llength $faults]}] \
+  "[dict size $lengths] chains of [join [dict values $lengths] { }] flops[expr {[llength $faults] ? ": [join [lrange $faults 0 5] {; }]" : ""}]"
 
 puts "check_floorplan: $failures failed"
 if {$failures} {
