@@ -27,17 +27,31 @@
   "more_resets": [{"port": "seq_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ical_tb",
-    "files": ["tb/ical_tb.sv"],
+    "files": ["tb/ical_tb_pkg.sv", "tb/ical_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=swap+mismatch+muted",
+      "+test=skip+temperature+converge",
+      "+test=link +seed=1",
+      "+test=readback +seed=2",
+      "+test=resets +seed=3",
+      "+test=crossing +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6",
+      "+test=fold +seed=7",
+      "+test=preload +seed=8",
+      "+test=resets +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ical_model.py",
   "macros": ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/ical_top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -226,3 +226,129 @@ a ``TABLE_READ`` on the same word, and none writes ``CONTROL`` during the stream
 errors, table readback, ``STATUS`` writes, the resets and the scan mode are outside the
 generated cases. The two-tone input of R3 converges in its residuals but not in its
 images, as described above.
+
+Testbench
+---------
+
+The top-level testbench (``ical_tb`` in ``tb/ical_tb.sv``, with the arithmetic in
+``tb/ical_tb_pkg.sv``) treats ``ical_top`` as a black box at its ports. It drives every
+input at the falling edge of its clock and samples ``cor_*`` at the falling edge of
+``adc_clk``, where the value is the one that the downstream register takes at the next
+rising edge. The ``seq_cmd`` and ``seq_rsp`` handshakes are decided at the rising edge of
+``seq_clk`` from the values sampled half a cycle before, and a reset pin never changes
+within 0.3 ns of an edge of either clock. ``adc_clk`` runs at the period given by
+``+period_ns`` and ``seq_clk`` at 12.5 ns, at a phase drawn from the seed.
+
+Before the first reset both reset pins are held high for 60 ns, so that every internal
+reset net sees a falling edge. The simulator applies an asynchronous reset only on that
+edge, and flops on gated clocks otherwise keep their initial values.
+
+The testbench keeps its own reference of everything that its tests can predict:
+
+* the lane arithmetic of the interface specification at ``BRANCH_TAPS`` = 6, with the
+  coefficient set of every input cycle, so that outputs around a swap mix the two sets as
+  specified, and the saturation count;
+* ``cor_valid``, which must be 1 exactly for input cycles t with t - 1 at or after the
+  third ``adc_clk`` edge after ``adc_rst_n`` rises, and 0 with ``cor_sample`` and
+  ``cor_chirp`` at 0 otherwise;
+* a copy of the table, the blend of the interpolator and the fold of one bin;
+* the value and access of every register address from 0x00 to 0xFF, including W1C of
+  ``STATUS.ADC_RESET``, ignored writes and ``PACKET_ERROR_COUNT``.
+
+The model's cases are compared bit for bit with their own files instead. A test that
+cannot read a case file, finds a file shorter or longer than ``length.hex`` says, or times
+out waiting for a response fails. A watchdog ends every run whose test overruns its time
+budget.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+   * - ``+test=workload``
+     - the ``workload`` case, the sustained run that gives the activity for power
+   * - ``+test=swap+mismatch+muted``
+     - three cases of the model (R1, R2, R9)
+   * - ``+test=skip+temperature+converge``
+     - three cases of the model (R3, R7, R13)
+   * - ``+test=link +seed=1``
+     - reset value of every address, writes of 0x0000 and 0xFFFF to every address,
+       ``CONTROL`` values, every packet error, a header inside a ``TABLE_WRITE``, ignored
+       header and data bits, the whole table written in packets of random length and read
+       back with ``seq_rsp_ready`` always high, random and with stalls of 20 to 200
+       cycles, single-word responses taken once, the response FIFO and then the command
+       FIFO filled with ``seq_rsp_ready`` low and both drained (R4)
+   * - ``+test=readback +seed=2``
+     - back-to-back readbacks of the whole table under each ready pattern and with gaps
+       between command words, and ``PACKET_ERROR_COUNT`` saturating at 0xFFFF after 65,540
+       stray words
+   * - ``+test=resets +seed=3`` and ``+seed=9``
+     - each reset alone during a readback and the stream, each reset after every word of a
+       three-bin ``TABLE_WRITE`` (whose remaining words are still sent) and of a three-bin
+       ``TABLE_READ``, both resets at 200 ns together and overlapping in either order, the
+       first chirp after an ``adc_clk`` reset and ``STATUS.ADC_RESET`` (R5, R12)
+   * - ``+test=crossing +seed=4``
+     - each reset alone, asserted every 3.1 ns from the transfer of a ``REG_WRITE``, a
+       one-bin ``TABLE_WRITE`` and a ``REG_READ`` to 40 ns past the round trip of a
+       ``REG_READ``, so that every ``adc_clk`` and ``seq_clk`` cycle of the crossing is hit
+       (R5)
+   * - ``+test=random +seed=5`` and ``+seed=6``
+     - six rounds of random clock phase, input, chirps, ``CONTROL`` and link traffic, each
+       ended by both resets at 200 ns in a random order and overlap
+   * - ``+test=fold +seed=7``
+     - one fold timed by polling ``FOLD_COUNT``, then a ``TABLE_READ`` of sub-ADC 0 and a
+       ``TABLE_WRITE`` of sub-ADC 1 on the folded bin, sent in every cycle of a window
+       that spans the fold (R6)
+   * - ``+test=preload +seed=8``
+     - three preloads of the whole table, each followed by a chirp that must take the
+       preloaded set, chirps at the codes of R7, a bin with zero confidence beside a full
+       one, and chirps 97 cycles apart over random input and codes (R1, R2, R12)
+
+Every test after a reset checks that ``seq_cmd_ready`` rises within 8 ``seq_clk`` cycles of
+the later release and that the command word waiting then is taken at that edge and handled
+normally. After a reset cut a packet, each bin of a ``TABLE_WRITE`` must hold its old word
+or, for a bin whose four data words all crossed before the reset, its new word, and the
+written bins must be a leading run. No response word may arrive after the reset ends, and
+the words received before it must be a leading part of the response. The fold test
+accepts for the read either the word before the fold or the folded word, and for the
+write either the written word or the fold applied to it. It fails unless both orders are
+seen for the read and for the write, and it checks every folded word against the fold of
+the interface specification, from the residual registers and the active set.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured at the ports
+     - Value
+   * - ``samples_per_cycle``
+     - four times the valid output cycles over the input cycles of the ``workload`` case
+     - 4.000
+   * - ``latency_cycles``
+     - a single sample of 500 on sub-ADC 0 with the default set, from the edge that
+       registers it to the edge after the one that drives 1000 on lane 0
+     - 13
+   * - ``estimator_cycles``
+     - ``ESTIMATOR_CYCLES``, which the fold test also bounds from the output of the last
+       captured cycle to the change of ``FOLD_COUNT`` seen by polling
+     - 2,227 (polled between 2,213 and 2,243)
+
+The twelve runs take about 5 s together.
+
+Not covered by the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan mode (``test_mode`` and ``scan_en``) is held at 0, and ``scan_out`` is not
+checked. A ``REG_WRITE`` of ``CONTROL`` or of ``STATUS`` at a chirp start or in the cycle
+of an ``adc_clk`` reset is not aimed at. The reset sweeps check the outcome of a cut
+packet, not the cycle in which ``seq_cmd_ready`` and ``seq_rsp_valid`` fall beyond the
+bound of three edges. Bits 15 to 2 of ``CONTROL`` are compared only after a write that
+leaves them at 0. After a reset cuts a packet, ``PACKET_ERROR_COUNT`` is only held
+between its old value and that value plus the number of words sent after the reset,
+because the specification leaves open whether words dropped before a header count.
