@@ -19,6 +19,7 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
+        clock_trunk cts hold route finish gds picture \
         early check_floorplan eqcheck ci clean bench model coverage FORCE
 
 all: placed
@@ -68,9 +69,18 @@ pins: $(BUILD)/3_pins.odb
 scan: $(BUILD)/4_scan.odb
 power: $(BUILD)/5_power.odb
 place_global: $(BUILD)/6_place_global.odb
+$(eval $(call stage,10_clock_trunk,clock_trunk,$(BUILD)/8_place_detail.odb))
+$(eval $(call stage,11_cts,cts,$(BUILD)/10_clock_trunk.odb))
+$(eval $(call stage,12_hold,hold,$(BUILD)/11_cts.odb))
+$(eval $(call stage,13_route,route,$(BUILD)/12_hold.odb))
+
 scan_chains: $(BUILD)/7_scan_chains.odb
 place_detail: $(BUILD)/8_place_detail.odb
 route_global: $(BUILD)/9_route_global.odb
+clock_trunk: $(BUILD)/10_clock_trunk.odb
+cts: $(BUILD)/11_cts.odb
+hold: $(BUILD)/12_hold.odb
+route: $(BUILD)/13_route.odb
 
 # slow-corner timing and utilization after the first global route, and the DEF
 # for the early sign-off
@@ -78,6 +88,21 @@ $(BUILD)/placed.def: $(call hashed,$(BUILD)/9_route_global.odb flow/report_place
 	$(PLACE_AND_ROUTE) flow/report_placed.tcl 2>&1 | tee $(LOGS)/placed.log
 
 placed: $(BUILD)/placed.def
+
+# extracted timing and the hand-off views
+FINAL := $(BUILD)/final/$(DESIGN)
+$(FINAL).def: $(call hashed,$(BUILD)/13_route.odb flow/finish.tcl $(FLOW_COMMON))
+	$(PLACE_AND_ROUTE) flow/finish.tcl 2>&1 | tee $(LOGS)/14_finish.log
+
+$(FINAL).gds: $(call hashed,$(FINAL).def flow/gds.py)
+	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def_file=$(FINAL).def -rd out=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/15_gds.log
+
+$(FINAL).png: $(FINAL).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+finish: $(FINAL).def
+gds: $(FINAL).gds
+picture: $(FINAL).png
 
 # the placed and stitched database against the floorplan and scan targets
 check_floorplan: $(BUILD)/7_scan_chains.odb

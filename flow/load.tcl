@@ -28,14 +28,43 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
-proc load_stage {name {only {}}} {
+# with built, the clocks are propagated and the port budgets follow the tree
+proc load_stage {name {only {}} {built 0}} {
   global build_dir
   read_libraries $only
   read_db $build_dir/$name.odb
+  set ::clock_tree_built $built
   read_constraints
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
+}
+
+# the floorplan's bands, from the placed macros, in microns
+proc macro_bands {} {
+  global table_sram snapshot_sram
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set bands [dict create table_west 0.0 table_east 1e9 north_band_bottom 1e9 south_band_top 0.0]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $table_sram} {
+      dict set bands north_band_bottom [expr {min([dict get $bands north_band_bottom], [$box yMin] / $dbu)}]
+      if {[$box xMin] == [$core xMin]} {
+        dict set bands table_west [expr {max([dict get $bands table_west], [$box xMax] / $dbu)}]
+      } else {
+        dict set bands table_east [expr {min([dict get $bands table_east], [$box xMin] / $dbu)}]
+      }
+    } elseif {$master eq $snapshot_sram} {
+      dict set bands south_band_top [expr {max([dict get $bands south_band_top], [$box yMax] / $dbu)}]
+    }
+  }
+  return $bands
 }

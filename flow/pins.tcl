@@ -7,24 +7,8 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
 # bands from the placed macros
-set table_west 0
-set table_east 1e9
-set north_band_bottom 1e9
-set south_band_top 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master eq $table_sram} {
-    set north_band_bottom [expr {min($north_band_bottom, [$box yMin] / double($dbu))}]
-    if {[$box xMin] == [$core xMin]} {
-      set table_west [expr {max($table_west, [$box xMax] / double($dbu))}]
-    } else {
-      set table_east [expr {min($table_east, [$box xMin] / double($dbu))}]
-    }
-  } elseif {$master eq $snapshot_sram} {
-    set south_band_top [expr {max($south_band_top, [$box yMax] / double($dbu))}]
-  }
-}
+set bands [macro_bands]
+dict with bands {}
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set core_x0 [expr {[$core xMin] / double($dbu)}]

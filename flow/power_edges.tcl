@@ -58,6 +58,13 @@ proc box {net layer x0 y0 x1 y1} {
   odb::dbSBox_create [dict get $swires $net] [$tech findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1] STRIPE
 }
 
+# TopVia1 cuts at a pitch of 0.84 um, 0.42 um inside the TopMetal1 edge
+proc via_room {x0 y0 x1 y1} {
+  set columns [expr {max(0, int(floor(($x1 - $x0 - 0.84 + 0.42) / 0.84)))}]
+  set rows [expr {max(0, int(floor(($y1 - $y0 - 0.84 + 0.42) / 0.84)))}]
+  expr {$columns * $rows}
+}
+
 set via_masters {}
 proc via_array {net x0 y0 x1 y1} {
   global via_masters block tech least_cuts
@@ -167,6 +174,13 @@ foreach edge {north south} {
   }
 
   # straps: the inboard rail's reach its bar, the outboard rail's pass under it
+  set inboard_straps {}
+  dict for {strap ends} $strap_ends {
+    lassign $strap net x0 x1
+    if {$net eq $inboard_net && [strap_end $edge {*}$ends] <= $margin + $strap_reach} {
+      lappend inboard_straps $x0 $x1
+    }
+  }
   set skipped 0
   dict for {strap ends} $strap_ends {
     lassign $strap net x0 x1
@@ -190,11 +204,24 @@ foreach edge {north south} {
       incr skipped
       continue
     }
-    lassign [band $edge [lindex $landing 0] $reach] sy0 sy1
-    box $net TopMetal1 $x0 $sy0 $x1 $sy1
+    # the landing pad keeps clear of the inboard rail's straps that pass it
     set px0 [expr {$centre - $tap_width / 2}]
     set px1 [expr {$centre + $tap_width / 2}]
+    foreach {other0 other1} $inboard_straps {
+      if {$other1 + 2.0 <= $px0 || $other0 - 2.0 >= $px1} continue
+      if {$other1 <= $centre} {
+        set px0 [expr {$other1 + 2.0}]
+      } else {
+        set px1 [expr {$other0 - 2.0}]
+      }
+    }
     lassign [band $edge {*}$landing] ly0 ly1
+    if {[via_room $px0 $ly0 $px1 $ly1] < $least_cuts} {
+      incr skipped
+      continue
+    }
+    lassign [band $edge [lindex $landing 0] $reach] sy0 sy1
+    box $net TopMetal1 $x0 $sy0 $x1 $sy1
     box $net TopMetal1 $px0 $ly0 $px1 $ly1
     lassign [band $edge [expr {[lindex $outboard_bar 0] + 2.0}] [lindex $landing 1]] my0 my1
     box $net Metal5 $jx0 $my0 $jx1 $my1

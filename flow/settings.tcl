@@ -38,7 +38,7 @@ set core_margin_x 10.08
 set core_margin_y 45.36
 
 # north band: two table columns flush with the west and east core edges
-set table_channel 70.0
+set table_channel 100.0
 set slice_gap 10.0
 set table_columns {
   west {u_table.u_slice_0 u_table.u_slice_1}
@@ -110,3 +110,24 @@ set adc_chains 8
 set seq_chain 8
 set chain_buffer sg13g2_buf_2
 set synchronizer_first_stage *stage1_q*
+
+# adc_clk trunk: buffers from the southwest corner to a tap in the middle of
+# the core, then one tap for each region, the tree builder below the taps
+set trunk_buffer sg13g2_buf_16
+set trunk_step 350.0
+set trunk_corner_x 40.0
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_8
+set tree_cluster_size 8
+set tree_max_skew 0.3
+set south_channel 60.0
+set balance_buffer sg13g2_buf_4
+set balance_step 0.12
+set balance_rounds 3
+
+# hold: repaired with the slow corner loaded, SRAM inputs need about 0.75 ns there
+set hold_margin 0.1
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
