@@ -66,7 +66,18 @@ module ical_packet (
   logic [15:0] rsp_field;
 
   assign rsp_valid = (state_q == READ_SEND) | (state_q == REG_SEND);
-  assign rsp_field = (state_q == REG_SEND) ? reg_read_data : word_q[16*field_q +: 16];
+  logic [15:0] word_field;
+
+  always_comb begin
+    case (field_q)
+      2'd0:    word_field = word_q[15:0];
+      2'd1:    word_field = word_q[31:16];
+      2'd2:    word_field = word_q[47:32];
+      default: word_field = word_q[63:48];
+    endcase
+  end
+
+  assign rsp_field = (state_q == REG_SEND) ? reg_read_data : word_field;
   assign rsp_data  = {index_q == 9'd0, state_q == READ_SEND, state_q == REG_SEND, 4'd0, index_q, rsp_field};
 
   assign access_write_data = word_q;
@@ -154,7 +165,12 @@ module ical_packet (
               packet_error <= 1'b1;
               state_q      <= IDLE;
             end else if (cmd_valid) begin
-              word_q[16*field_q +: 16] <= cmd_data[15:0];
+              case (field_q)
+                2'd0:    word_q[15:0]  <= cmd_data[15:0];
+                2'd1:    word_q[31:16] <= cmd_data[15:0];
+                2'd2:    word_q[47:32] <= cmd_data[15:0];
+                default: word_q[63:48] <= cmd_data[15:0];
+              endcase
               field_q                  <= field_q + 2'd1;
               if (field_q == 2'd3) begin
                 access_request <= 1'b1;
