@@ -35,7 +35,7 @@
     "plusargs": [
       "+test=workload",
       "+test=swap+mismatch+muted",
-      "+test=skip+temperature+converge",
+      "+test=skip+temperature+converge+refold",
       "+test=link +seed=1",
       "+test=readback +seed=2",
       "+test=resets +seed=3",

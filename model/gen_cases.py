@@ -257,6 +257,29 @@ def temperature_case():
     return case, "folds and blends at codes 0, 15, 16, 4063, 4064, 4079, 4080 and 4095 (R7)"
 
 
+def refold_case():
+    set_a = MISMATCH.correcting_set()
+    set_b = LARGE_MISMATCH.correcting_set()
+    code_a = 10 * 32 + 10
+    code_b = 40 * 32 + 10
+    plan = [(10, code_a), (310, code_b), (710, code_b), (4210, code_b), (8400, code_b)]
+    case = Case("refold", plan[-1][0] + 700, code_a, 0x0003)
+    case.write_set(10, set_a, 4)
+    case.write_set(40, set_b, 4)
+    case.samples[:] = model.adc(np.arange(case.cycles), TWO_TONES, MISMATCH, seed=43)
+    case.chirp_at([cycle for cycle, _ in plan], [code for _, code in plan])
+    chip = case.simulate()
+    actions = [event[3] for event in chip.events]
+    check(actions == ["capture", "skip", "skip", "capture", "capture"], f"refold case actions {actions}")
+    first = chip.estimates[0]
+    check(first["folded"] and first["bin"] == 10, "refold: first estimate not folded into bin 10")
+    swapped = [event for event in chip.events if 523 < event[0] < 2700 and event[2]]
+    check(len(swapped) == 1 and first["applied"] != chip.estimates[1]["applied"],
+          "refold: no set-changing swap during the first estimate, so the case shows nothing")
+    return case, ("a set-changing swap 700 cycles into a capture's estimate: the fold uses the set "
+                  "saved at the capture's start (R21)")
+
+
 CASES = {
     "swap": swap_case,
     "mismatch": mismatch_case,
@@ -265,6 +288,7 @@ CASES = {
     "muted": muted_case,
     "skip": skip_case,
     "temperature": temperature_case,
+    "refold": refold_case,
 }
 
 
