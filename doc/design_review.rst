@@ -180,7 +180,11 @@ does not exist yet.
        of about -0.99 mu, so the loop settles where the estimator's correlation difference
        is zero while the images stay at about -25 dBc.
      - high
-     - None yet. Branch taps designed for the band in use (least squares or equiripple
-       up to about 0.45 of the rate, with L = 8) would serve; the change moves the
-       specification's tap table and is open.
+     - None within the architecture. The image power follows mu_rms^2 |H1 - jw|^2 / 2,
+       and for -50 dBc at these skews the first branch filter must track the derivative
+       to -25 dB at 0.45 of the rate. Within a window of one cycle either side the best
+       least-squares taps reach -7 dB (L = 6) and -11 dB (L = 8), and settle the images
+       at -28 and -33 dBc; about 17 taps would be needed. The Lagrange taps are kept,
+       since they are the better of the two below 0.25 of the rate. Correction near the
+       band edge is a stated limit of the block.
      - model closed-loop check, which prints the image level of both inputs

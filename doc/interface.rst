@@ -286,11 +286,14 @@ that is active for cycle c and the ``temp_code`` registered with that chirp star
 Later chirp starts affect a running capture as follows:
 
 * A chirp start in cycle c2, c < c2 <= c + 513, whose swap changes the active set discards
-  the capture (``DISCARD_COUNT`` + 1) and starts a new one at c2.
+  the capture (``DISCARD_COUNT`` + 1) and, if ``CONTROL.SNAPSHOT_ENABLE`` is set, starts a
+  new one at c2.
 * Any other chirp start while the memories are busy (capturing, or held by the estimator)
   increments ``SKIP_COUNT`` and starts nothing.
 
-A completed capture increments ``SNAPSHOT_COUNT`` and starts the estimator.
+A completed capture increments ``SNAPSHOT_COUNT`` and starts the estimator. The estimator
+frees the memories at most 2,100 cycles after the capture's last write; a chirp start in
+the cycle in which they are freed still counts as skipped.
 
 Estimate
 ~~~~~~~~
@@ -323,7 +326,10 @@ adjacent correlation but still shows skew in D_k.
 From the last capture write to the fold write (or to the end of the estimate when no fold
 is made) takes fewer than 3,500 cycles. The count of that run is kept in
 ``ESTIMATOR_CYCLES``. The residuals go to ``OFFSET_RESIDUAL``, ``GAIN_RESIDUAL`` and
-``SKEW_RESIDUAL``, and the valid flag to ``STATUS.ESTIMATE_VALID``. An invalid estimate
+``SKEW_RESIDUAL``, and the valid flag to ``STATUS.ESTIMATE_VALID``. These registers change
+during the last 200 cycles of an estimate, so they are read once ``STATUS.ESTIMATOR_BUSY``
+has fallen. ``ESTIMATOR_CYCLES`` counts from the cycle after the capture's last write to
+the fold write, both included. An invalid estimate
 increments ``INVALID_COUNT``.
 
 Sequencer link
