@@ -231,6 +231,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -242,10 +243,11 @@ foreach net [$block getNets] {
     }
   }
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getGeometry] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend faults "[$net getName] routed on [[$shape getTechLayer] getName]"
+    $decoder begin [$net getWire]
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+      if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+        lappend faults "[$net getName] routed on [[$decoder getLayer] getName]"
         break
       }
     }
@@ -310,12 +312,12 @@ proc next_hop {net depth} {
       return [list port [$bterm getName]]
     }
   }
-  if {$depth > 6} {
+  if {$depth > 16} {
     return {}
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {_(buf|inv)_} [$master getName]]} {
+    if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate4sd[0-9])_} [$master getName]]} {
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [next_hop [$out getNet] [expr {$depth + 1}]]
