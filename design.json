@@ -34,7 +34,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=swap+mismatch+muted",
+      "+test=swap+mismatch+muted+threshold",
       "+test=skip+temperature+converge+refold",
       "+test=link +seed=1",
       "+test=readback +seed=2",

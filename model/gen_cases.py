@@ -193,10 +193,13 @@ def converge_case():
 
 def muted_case():
     corrector = LARGE_MISMATCH.correcting_set()
-    code = 64 * 32 + 2
+    neighbour = MISMATCH.correcting_set()
+    # the applied set is a blend of two calibrated bins, so it differs from the folded bin
+    code = 64 * 32 + 8
     chirp_cycles = [10, 10 + PERIOD]
     case = Case("muted", chirp_cycles[-1] + 700, code, 0x0003)
     case.write_set(64, corrector, 20)
+    case.write_set(65, neighbour, 20)
     levels = [int(round(e)) for e in LARGE_MISMATCH.offset]
     case.samples[:] = levels
     case.samples[1::2, 3] += 1
@@ -280,6 +283,24 @@ def refold_case():
                   "saved at the capture's start (R21)")
 
 
+def threshold_case():
+    # square waves of 8 LSB give P = 131072 exactly; four lane-3 samples cut it to 131071
+    chirp_cycles = [10, 10 + PERIOD]
+    case = Case("threshold", chirp_cycles[-1] + 700, 48 * 32, 0x0003)
+    signs = np.where(np.arange(case.cycles) % 2 == 0, 1, -1)
+    case.samples[:] = 8 * signs[:, None]
+    first = chirp_cycles[0] + 1
+    for offset, magnitude in zip((100, 200, 300, 400), (15, 5, 2, 1)):
+        case.samples[first + offset, 3] = magnitude * signs[first + offset]
+    case.chirp_at(chirp_cycles)
+    chip = case.simulate()
+    valid = [record["estimate"].valid for record in chip.estimates]
+    powers = [int(sum(int(x) ** 2 for x in np.ravel(record["words"])) // 4) for record in chip.estimates]
+    check(valid == [False, True] and powers == [131071, 131072],
+          f"threshold estimates valid {valid}, mean power {powers}")
+    return case, "mean power one below and exactly at the validity limit of 131072 (R22)"
+
+
 CASES = {
     "swap": swap_case,
     "mismatch": mismatch_case,
@@ -289,6 +310,7 @@ CASES = {
     "skip": skip_case,
     "temperature": temperature_case,
     "refold": refold_case,
+    "threshold": threshold_case,
 }
 
 
