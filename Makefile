@@ -20,7 +20,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         clock_trunk cts hold route finish gds picture \
-        early check_floorplan eqcheck ci clean bench model coverage FORCE
+        early check_floorplan eqcheck ci clean bench model function FORCE
 
 all: placed
 
@@ -117,13 +117,24 @@ eqcheck: $(BUILD)/7_scan_chains.odb
 	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/7_scan_chains.v $(BUILD)/synth/stages \
 	  $(BUILD)/eqcheck $(RTL_FILES) 2>&1 | tee $(LOGS)/eqcheck.log
 
-# what CI runs of the flow
-ci: scan_chains check_floorplan eqcheck early
+# what CI runs: model checks, the function checks of sign-off, then the flow
+# through global placement with its own checks
+ci: model function scan_chains check_floorplan eqcheck early
 
-# targets of others
-bench:
+# reference model and its checks; the generated cases must match the committed ones
 model:
-coverage:
+	python3 model/check_model.py
+	@mkdir -p $(LOGS)
+	python3 model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
+	diff -r -q $(BUILD)/cases tests/cases
+
+# testbench, coverage and mutants on the RTL
+function:
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD)
