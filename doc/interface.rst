@@ -323,9 +323,10 @@ the true derivatives at the input's frequencies. No
 limit is placed on the correlations, because a tone at a quarter of the sample rate has no
 adjacent correlation but still shows skew in D_k.
 
-From the last capture write to the fold write (or to the end of the estimate when no fold
-is made) takes fewer than 3,500 cycles. The count of that run is kept in
-``ESTIMATOR_CYCLES``. The residuals go to ``OFFSET_RESIDUAL``, ``GAIN_RESIDUAL`` and
+From the last capture write to the fold write takes 2,227 cycles when the table is idle,
+and to the end of the estimate 2,221 cycles when no fold is made. A fold that waits for
+another table operation takes that much longer, and the whole never exceeds 3,499 cycles.
+The count of the last estimate is kept in ``ESTIMATOR_CYCLES``. The residuals go to ``OFFSET_RESIDUAL``, ``GAIN_RESIDUAL`` and
 ``SKEW_RESIDUAL``, and the valid flag to ``STATUS.ESTIMATE_VALID``. These registers change
 during the last 200 cycles of an estimate, so they are read once ``STATUS.ESTIMATOR_BUSY``
 has fallen. ``ESTIMATOR_CYCLES`` counts from the cycle after the capture's last write to

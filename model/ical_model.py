@@ -7,6 +7,9 @@ IDENTIFIER = 0x1CA1
 SUBADCS = 4
 BINS = 128
 SNAPSHOT_WORDS = 512
+# estimate length from the capture's last write, and a fold's own cycles on an idle table
+ESTIMATE_CYCLES = 2221
+FOLD_CYCLES = 6
 BRANCH_TAPS = 6
 LATENCY = 13
 REGISTER_COUNT = 48
@@ -238,7 +241,7 @@ class Chip:
         self.adc_reset = 1
         self.counts = dict(snapshot=0, skip=0, discard=0, fold=0, invalid=0,
                            packet_error=0, saturation=0)
-        self.estimator_cycles_known = True
+        self.estimator_cycles = 0
         self.residual = ((0,) * 4, (0,) * 4, (0,) * 4)
         self.estimate_valid = 0
         self.temp_code = temp_code
@@ -414,7 +417,7 @@ class Chip:
         applied = held["set"]
         self.residual = (result.offset, result.gain, result.skew)
         self.estimate_valid = int(result.valid)
-        self.estimator_cycles_known = False
+        self.estimator_cycles = ESTIMATE_CYCLES + (FOLD_CYCLES if self.control & 2 else 0)
         if not result.valid:
             self.counts["invalid"] += 1
         target_bin = fold_bin(held["code"])
@@ -445,6 +448,7 @@ class Chip:
                               (0x07, "fold"), (0x08, "invalid"),
                               (0x09, "packet_error"), (0x0A, "saturation")):
             values[address] = min(self.counts[name], 0xFFFF)
+        values[0x0B] = self.estimator_cycles
         for k in range(SUBADCS):
             values[0x10 + k] = self.residual[0][k] & 0xFFFF
             values[0x14 + k] = self.residual[1][k] & 0xFFFF
@@ -455,12 +459,7 @@ class Chip:
         return values
 
     def register_mask(self):
-        mask = [0xFFFF] * REGISTER_COUNT
-        # the estimator's own cycle count is only bounded, so it is compared
-        # only while no estimate has run and it must still read 0
-        if not self.estimator_cycles_known:
-            mask[0x0B] = 0
-        return mask
+        return [0xFFFF] * REGISTER_COUNT
 
     def table_words(self):
         return [pack_word(self.table[k][b]) for k in range(SUBADCS) for b in range(BINS)]
