@@ -15,3 +15,6 @@ EQUIVALENCE_CHECK = tools/eqcheck.sh
 # pictures and the GDS merge run on the open tools
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
+
+# four-state simulation of the routed netlist through reset
+RESET_SIMULATION = tools/reset_sim.sh
