@@ -20,7 +20,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         clock_trunk cts hold route finish gds picture \
-        early check_floorplan eqcheck ci clean bench model function FORCE
+        early check_floorplan eqcheck ci clean bench model function \
+        check_clock_tree check_grid_current check_scan_flush check_reset own_checks FORCE
 
 all: placed
 
@@ -135,6 +136,23 @@ function:
 
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+# the project's own checks of the final layout, beside the sign-off run
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+
+check_clock_tree: $(FINAL).def
+	scripts/check_clock_tree.sh $(FINAL).v $(SIGNOFF_DIR)/parasitics
+
+check_grid_current:
+	python3 scripts/check_grid_current.py --ir $(SIGNOFF_DIR)/ir --def $(SIGNOFF_DIR)/layout/final.def
+
+check_scan_flush: $(FINAL).def
+	scripts/check_scan_flush.sh $(FINAL).v
+
+check_reset: $(FINAL).def
+	$(RESET_SIMULATION) $(FINAL).v
+
+own_checks: check_clock_tree check_grid_current check_scan_flush check_reset
 
 clean:
 	rm -rf $(BUILD)

@@ -393,3 +393,110 @@ Three mutants survive, and each is a known gap of the functional bench:
   reset. The extra interpolation that follows uses the current temperature code, and no
   test changes that code between the last interpolation and a chirp start that follows a
   reset of a ``TABLE_WRITE``.
+
+Sign-off side checks
+--------------------
+
+The sign-off run does not trace scan chains, simulate resets or judge current density, and
+it reports the clock tree only as a few figures. Four short checks cover these targets on
+the final layout. Each one exits non-zero on a miss and also when an input, a report line
+or a tool run is missing or cannot be read. Runs go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measures
+     - Fails when
+   * - ``scripts/check_clock_tree.sh``
+     - insertion delay, skew and slew of each clock, at the slow (1.08 V, 125 C, max RC)
+       and fast (1.32 V, -40 C, min RC) corners, in the functional and shift modes
+     - insertion above 3.0 ns, skew above 0.6 ns, a slew above its limit, a parasitic node
+       not read or a clock pin not fully annotated
+   * - ``scripts/check_grid_current.py``
+     - current density of every wire and via of ``VDD`` and ``VSS`` at 1.25 times the
+       peak-workload power, and the current through each TopMetal1 tap
+     - a conductor above 70% of the technology LEF's DC limit, a segment that is not in the
+       DEF, or a rail without five taps
+   * - ``scripts/check_scan_flush.sh``
+     - the length of each of the nine chains, from a 25 MHz shift with ``test_mode`` and
+       ``scan_en`` at 1
+     - a chain that does not return its pattern, or chain lengths that do not add up to the
+       scan flops of the netlist
+   * - ``tools/reset_sim.sh``
+     - the outputs after both resets are asserted from power-up for 16 ``seq_clk`` periods
+       with both clocks running, and then released
+     - ``cor_valid``, ``cor_chirp``, ``seq_cmd_ready``, ``seq_rsp_valid``, ``cor_sample``
+       or ``seq_rsp_data`` is X or Z at any clock edge in the 400 ``adc_clk`` cycles after
+       release
+
+Clock tree
+~~~~~~~~~~
+
+The static timer reads the final netlist, the kit's Liberty for the corner (the memories'
+-55 C view stands in at the fast corner, since they have no -40 C view), the extracted
+parasitics and the mode's constraints, with the clocks propagated. The parasitics are the
+sign-off run's, one file for each corner, or the router's own extraction where no sign-off
+run exists. Each tree is walked from its port through buffers, inverters, clock gates and
+muxes to the register and memory clock pins. Insertion delay is the latest rising arrival
+at a sink. Skew is the spread of the late arrivals over all sinks, so the 5% derates of
+the constraints scale it but do not add to it. The spread from the earliest early arrival
+to the latest late one is printed beside it and not judged. Slew is read at every pin of
+the tree against the timer's limit, which is the constraints' ``set_max_transition`` on
+clock paths where one is given and Liberty's otherwise. The pin table of each run is kept
+in ``build/checks/clock_tree/MODE_CORNER.pins``.
+
+Note that the timer drops parasitic nodes of a net that has the name of an instance, as
+the trunk and region buffers' nets do. The check counts those nodes and fails, because the
+trunk's delay is then underestimated.
+
+Supply current
+~~~~~~~~~~~~~~
+
+The check reads the sign-off run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+(amperes for each resistor of the grid model) and the DEF that the run analysed. A wire
+segment takes the width of the supply wire that contains it, and a via takes the number of
+cuts of the via placed at its node. The currents are scaled by 1.25 and compared with 70%
+of the layer's ``DCCURRENTDENSITY``. The tap currents are written to
+``build/checks/ir/taps.rst`` for the hand-off, unscaled. The grid model does not carry
+the cell pins' own shapes, and alternating current is not judged.
+
+Scan flush
+~~~~~~~~~~
+
+The stitched netlist runs in Verilator with cell models built from the kit's typical
+Liberty and, in ``tests/scan/cells.v``, the latch clock gate and the scan flop. The flop
+model's output changes 0.1 ns after the clock edge, because the netlist has no cell delays
+and a flop behind a deeper branch of the tree would otherwise capture the new value. The
+memories are empty boxes. A random pattern is shifted into every chain for 3,000 cycles,
+and a chain's length is the delay after which ``scan_out[i]`` repeats ``scan_in[i]``.
+Capture and the memories' behaviour during shift are not checked.
+
+Reset
+~~~~~
+
+The netlist runs in four states with the kit's cell and memory models and without
+specify blocks, so every register starts at X and no timing is checked. The inputs other
+than the clocks are held at 0 and ``test_mode`` and ``scan_en`` are low. ``scan_out`` is
+printed and not judged, because in function the last flop of chain 8 is a data register
+without reset.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check has been seen to fail on a bad input made by a flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+   * - clock tree
+     - ``--tighten 2.0 0.3`` lowers the insertion and skew limits
+   * - supply current
+     - ``--share 0.1`` lowers the allowed share of the LEF's limit
+   * - scan flush
+     - ``--cut-link`` ties the scan input of the first flop low in a copy of the netlist
+   * - reset
+     - ``--tie-reset '\u_lane_0.fill_count[0]$_DFFE_PP0P_'`` holds that flop's reset pin
+       high in a copy of the netlist

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--ir", default="build/signoff/ical_top/ir")
+parser.add_argument("--def", dest="def_file", default="build/signoff/ical_top/layout/final.def")
+parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+parser.add_argument("--scale", type=float, default=1.25)
+parser.add_argument("--share", type=float, default=0.70)
+parser.add_argument("--taps", default="build/checks/ir/taps.rst")
+args = parser.parse_args()
+
+failures = []
+
+
+def fail(text):
+    print("FAIL " + text)
+    sys.exit(1)
+
+
+for path in (args.lef, args.def_file) + tuple(f"{args.ir}/{net}.current.csv" for net in ("VDD", "VSS")):
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+
+# limits in mA per um of width or per cut
+limits = {}
+layer = None
+for line in open(args.lef):
+    words = line.split()
+    if words[:1] == ["LAYER"] and len(words) == 2:
+        layer = words[1]
+    elif words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+        limits[layer] = float(words[2]) * args.share
+if not limits:
+    fail(f"no DCCURRENTDENSITY in {args.lef}")
+
+# routing and cut layers in order, so that a via is named by its lower layer
+order = []
+kinds = {}
+for line in open(args.lef):
+    words = line.split()
+    if words[:1] == ["LAYER"] and len(words) == 2:
+        order.append(words[1])
+    elif words[:1] == ["TYPE"] and order and order[-1] not in kinds:
+        kinds[order[-1]] = words[1]
+order = [name for name in order if kinds.get(name) in ("ROUTING", "CUT")]
+cut_above = {order[i]: order[i + 1] for i in range(len(order) - 1)
+             if kinds[order[i]] == "ROUTING" and kinds[order[i + 1]] == "CUT"}
+
+text = open(args.def_file).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+# cuts of each via in the DEF
+cuts = {}
+vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+for entry in re.split(r"\n\s*- ", "\n" + vias.group(1)) if vias else []:
+    name = entry.split()[0] if entry.split() else None
+    if not name:
+        continue
+    rowcol = re.search(r"ROWCOL (\d+) (\d+)", entry)
+    if rowcol:
+        cuts[name] = int(rowcol.group(1)) * int(rowcol.group(2))
+    else:
+        layers = re.findall(r"RECT (\S+) \(", entry)
+        counts = collections.Counter(layers)
+        cut_layers = [layer for layer in counts if kinds.get(layer) == "CUT"]
+        cuts[name] = max(counts[c] for c in cut_layers) if cut_layers else 0
+
+# supply wires and vias by net, in um
+wires = collections.defaultdict(list)
+via_cuts = {}
+special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+if not special:
+    fail(f"no SPECIALNETS in {args.def_file}")
+point = r"\( (\S+) (\S+)(?: \S+)? \)"
+for net_block in re.split(r"\n\s*- ", special.group(1)):
+    net = net_block.split()[0] if net_block.split() else ""
+    if net not in ("VDD", "VSS"):
+        continue
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", net_block)[1:]:
+        head = re.match(r"\s*(\S+) (\d+)", statement)
+        if not head:
+            continue
+        layer, width = head.group(1), int(head.group(2)) / units
+        points = re.findall(point, statement)
+        tail = statement[statement.rfind(")") + 1:].split()
+        x = y = None
+        path = []
+        for px, py in points:
+            x = float(px) / units if px != "*" else x
+            y = float(py) / units if py != "*" else y
+            path.append((x, y))
+        if tail and tail[0] in cuts:
+            via_cuts[(net, layer, round(x, 3), round(y, 3))] = cuts[tail[0]]
+        for (x0, y0), (x1, y1) in zip(path, path[1:]):
+            wires[(net, layer)].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), width))
+
+# index wires by their centre line
+lines = collections.defaultdict(list)
+for (net, layer), shapes in wires.items():
+    for x0, y0, x1, y1, width in shapes:
+        if y0 == y1:
+            lines[(net, layer, "h", round(y0, 3))].append((x0, x1, width))
+        else:
+            lines[(net, layer, "v", round(x0, 3))].append((y0, y1, width))
+
+
+def wire_width(net, layer, x0, y0, x1, y1):
+    if y0 == y1:
+        key, low, high = (net, layer, "h", round(y0, 3)), min(x0, x1), max(x0, x1)
+    elif x0 == x1:
+        key, low, high = (net, layer, "v", round(x0, 3)), min(y0, y1), max(y0, y1)
+    else:
+        return None
+    widths = [w for a, b, w in lines.get(key, []) if a - 1e-3 <= low and high <= b + 1e-3]
+    return max(widths) if widths else None
+
+
+tap_rows = []
+for net in ("VDD", "VSS"):
+    worst = {}
+    unmatched = 0
+    unmatched_current = 0.0
+    rows = 0
+    top_segments = []
+    with open(f"{args.ir}/{net}.current.csv") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if not header or len(header) != 7 or header[-1].strip() != "Current":
+            fail(f"{net}: unexpected header {header}")
+        for row in reader:
+            try:
+                layer0, x0, y0, layer1, x1, y1 = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5])
+                amperes = abs(float(row[6]))
+            except (ValueError, IndexError):
+                fail(f"{net}: unread line {row}")
+            rows += 1
+            current = amperes * 1e3 * args.scale
+            if layer0 == layer1:
+                width = wire_width(net, layer0, x0, y0, x1, y1)
+                if width is None:
+                    unmatched += 1
+                    unmatched_current = max(unmatched_current, current)
+                    continue
+                kind, layer, density = "wire", layer0, current / width
+                where = f"{layer0} ({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f}) width {width:.2f} um"
+                if layer0 == "TopMetal1":
+                    top_segments.append((x0, y0, x1, y1, current))
+            else:
+                lower = layer0 if cut_above.get(layer0) and order.index(layer0) < order.index(layer1) else layer1
+                layer = cut_above.get(lower)
+                count = via_cuts.get((net, lower, round(x0, 3), round(y0, 3)))
+                if layer is None or not count:
+                    unmatched += 1
+                    unmatched_current = max(unmatched_current, current)
+                    continue
+                kind, density = "via", current / count
+                if layer == "TopVia1":
+                    top_segments.append((x0, y0, x0, y0, current))
+                where = f"{layer} at ({x0:.2f}, {y0:.2f}), {count} cuts"
+            ratio = density / limits[layer]
+            if layer not in worst or ratio > worst[layer][0]:
+                worst[layer] = (ratio, density, where)
+            if ratio > 1.0:
+                failures.append(f"{net} {where}: {density:.3f} mA over {limits[layer]:.3f}")
+    if rows == 0:
+        fail(f"{net}: no segments")
+    print(f"{net}: {rows} segments, currents scaled by {args.scale}, limit {args.share:.0%} of the LEF's")
+    for layer in order:
+        if layer in worst:
+            ratio, density, where = worst[layer]
+            unit = "mA/cut" if kinds[layer] == "CUT" else "mA/um"
+            print(f"  {layer:10s} worst {density:8.4f} {unit} of {limits[layer]:.3f} ({ratio:6.1%})  {where}")
+    if unmatched:
+        failures.append(f"{net}: {unmatched} segments not found in {args.def_file} (largest {unmatched_current:.4f} mA)")
+
+    # a tap carries what crosses its edge on TopMetal1 and what its own vias take down
+    pins = re.search(rf"^\s*- {net} \+ NET {net}.*?(?=^\s*- |\Z)", text[text.find("\nPINS"):], re.S | re.M)
+    if not pins:
+        failures.append(f"{net}: no pins in {args.def_file}")
+        continue
+    for box, position in re.findall(r"LAYER TopMetal1 (\( \S+ \S+ \) \( \S+ \S+ \))\s+\+ (?:FIXED|PLACED) \( (\S+ \S+) \)", pins.group(0)):
+        bx0, by0, bx1, by1 = (float(v) / units for v in re.findall(r"-?\d+", box))
+        px, py = (float(v) / units for v in position.split())
+
+        def inside(x, y):
+            return px + bx0 - 1e-3 <= x <= px + bx1 + 1e-3 and py + by0 - 1e-3 <= y <= py + by1 + 1e-3
+
+        total = 0.0
+        touched = False
+        for x0, y0, x1, y1, current in top_segments:
+            first, second = inside(x0, y0), inside(x1, y1)
+            if (x0, y0) == (x1, y1) and first:
+                total += current
+                touched = True
+            elif first != second:
+                total += current
+                touched = True
+        tap_rows.append((net, px, py, total / args.scale if touched else None))
+
+# table for the hand-off
+print()
+print(f"{'rail':5s} {'x um':>9s} {'y um':>9s} {'current mA':>11s}  (as reported, not scaled)")
+with open(args.taps, "w") if os.path.isdir(os.path.dirname(args.taps) or ".") else open(os.devnull, "w") as table:
+    table.write(".. list-table::\n   :header-rows: 1\n\n   * - Rail\n     - x (um)\n     - y (um)\n     - Current (mA)\n")
+    for net, px, py, current in tap_rows:
+        shown = f"{current:.2f}" if current is not None else "none"
+        print(f"{net:5s} {px:9.2f} {py:9.2f} {shown:>11s}")
+        table.write(f"   * - {net}\n     - {px:.2f}\n     - {py:.2f}\n     - {shown}\n")
+        if current is None:
+            failures.append(f"{net}: no current found at the tap at ({px:.2f}, {py:.2f})")
+for net in ("VDD", "VSS"):
+    count = sum(1 for row in tap_rows if row[0] == net)
+    if count != 5:
+        failures.append(f"{net}: {count} TopMetal1 taps, not 5")
+
+for failure in failures[:40]:
+    print("FAIL " + failure)
+if len(failures) > 40:
+    print(f"FAIL and {len(failures) - 40} more")
+print("grid current: " + ("FAIL" if failures else "PASS"))
+sys.exit(1 if failures else 0)
