@@ -14,8 +14,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/ical_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/ical_top_shift.sdc"]
