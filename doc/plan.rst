@@ -94,6 +94,73 @@ m - floor((L - 1) / 2) to m + ceil((L - 1) / 2), which stays within one cycle ei
 for L from 4 to 8, so L changes the cell count and the filter response but never the
 throughput or the latency. The design uses L = 6.
 
+Size and branch filter length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the complete RTL (slow corner, flat, registers kept as written)
+gives these cell counts, buffers and ties included, with ``BRANCH_TAPS`` = 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Planned
+   * - correction lanes (4)
+     - 27,556 (6,824 to 6,949 each)
+     - 18,400
+   * - table (arbiter 588, four slices of 3,039 to 3,063, SRAM wrappers 264)
+     - 13,069
+     - 2,400
+   * - estimator
+     - 5,141
+     - 5,000
+   * - snapshot, with SRAM wrappers
+     - 490
+     - 600
+   * - interpolator
+     - 112
+     - 1,000
+   * - sequencer link, packet decoder, registers
+     - 2,857
+     - 2,600
+   * - top, synchronizers, clock gates
+     - 176
+     -
+   * - total
+     - 49,401
+     - 31,000
+
+The three multiplies of a lane take about 60% of its logic and the two constant branch
+filters about 25%, so each lane is 1.5 times its estimate. Each table slice holds 128 read
+flops and three 17 x 6 multiply-adds that serve both fold and blend, which the estimate did
+not allow for. The interpolator is small because the blend arithmetic sits in the slices.
+
+``BRANCH_TAPS`` moves the total as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - BRANCH_TAPS
+     - Lanes
+     - Total
+   * - 4
+     - 23,201
+     - 45,169
+   * - 6
+     - 27,556
+     - 49,401
+   * - 8
+     - 31,002
+     - 52,848
+
+No setting comes near 31,000 cells: the nearest, L = 4, is still 46% over. L = 6 is kept,
+because at L = 4 the closed loop on the second input of the design review's R3 (two tones
+near 0.05 and 0.45 of the rate) no longer settles its residuals within 600 folds in the
+model, so L = 4 would cut the tracker's function for 4,200 cells. The design is therefore
+about 59% over the planned size, well inside the locked ceiling of 62,000 cells, and the
+floorplan is sized from the measured netlist.
+
 Memories
 ~~~~~~~~
 
