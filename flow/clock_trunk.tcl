@@ -79,7 +79,7 @@ proc lay_path {name points net} {
   set index 0
   foreach cell $cells {
     lassign $cell x y
-    set buffer [odb::dbInst_create $block $trunk_master "clock_${name}_$index"]
+    set buffer [odb::dbInst_create $block $trunk_master "clock_${name}_buffer_$index"]
     set out [odb::dbNet_create $block "clock_${name}_$index"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out

@@ -90,7 +90,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     $net setDoNotTouch 0
     $input disconnect
     for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block $balance_master "${tap}_balance_${round}_$i"]
+      set buffer [odb::dbInst_create $block $balance_master "${tap}_balance_buffer_${round}_$i"]
       set out [odb::dbNet_create $block "${tap}_balance_${round}_$i"]
       $out setSigType CLOCK
       [$buffer findITerm A] connect $net

@@ -24,6 +24,9 @@ proc read_libraries {{only {}}} {
 proc read_constraints {} {
   global func_sdc platform_dir dont_use_cells
   read_checked_sdc $func_sdc
+  # scan_en stays free in the layout, so that its buffer tree is sized and the
+  # shift paths get their hold repair; sign-off holds it by mode
+  unset_case_analysis [get_ports scan_en]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 }

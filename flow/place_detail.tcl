@@ -2,7 +2,9 @@ source flow/load.tcl
 load_stage 7_scan_chains
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# fan-out and slew, scan_en's buffer tree among them
+# a buffer at every switching port, then fan-out and slew, scan_en's buffer
+# tree among them
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]

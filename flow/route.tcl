@@ -10,8 +10,9 @@ global_route -congestion_report_file $build_dir/congestion_route.rpt
 # setup and hold again on the routed wires' estimate, then legal again
 unset_dont_use $hold_cell
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -127,6 +127,10 @@ set balance_rounds 3
 
 # hold: repaired with the slow corner loaded, SRAM inputs need about 0.75 ns there
 set hold_margin 0.1
+# on the global routes, margins for the sign-off extraction, which reads slower
+# at the slow corner and faster at the fast one
+set routed_setup_margin 0.3
+set routed_hold_margin 0.15
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
