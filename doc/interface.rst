@@ -246,7 +246,7 @@ The interpolator starts on these events:
 * the end of a ``TABLE_WRITE`` packet (after its last word is written).
 
 For the last two events it uses the most recently registered ``temp_code``. The new set is
-ready at most 16 cycles after the start event. A start event that arrives while the
+ready at most 20 cycles after the start event. A start event that arrives while the
 interpolator is busy is held and served next; further events in that time are merged with
 it. Chirp starts closer than 32 cycles apart are outside this specification.
 
@@ -323,7 +323,7 @@ the true derivatives at the input's frequencies. No
 limit is placed on the correlations, because a tone at a quarter of the sample rate has no
 adjacent correlation but still shows skew in D_k.
 
-From the last capture write to the fold write takes 2,227 cycles when the table is idle,
+From the last capture write to the fold write takes 2,228 cycles when the table is idle,
 and to the end of the estimate 2,221 cycles when no fold is made. A fold that waits for
 another table operation takes that much longer, and the whole never exceeds 3,499 cycles.
 The count of the last estimate is kept in ``ESTIMATOR_CYCLES``. The residuals go to ``OFFSET_RESIDUAL``, ``GAIN_RESIDUAL`` and

@@ -34,7 +34,7 @@ uses two bounds, counted from the chirp start c of a capture:
 A chirp start between c + 1024 and c + 4100 could find the memories either busy or free,
 and could read the bin before or after its fold. The model raises an error on such a
 stream instead of choosing, and also on a capture or estimate that runs past the end of
-the idle time. The estimate's own length is fixed (2,221 cycles, and 2,227 with a fold on
+the idle time. The estimate's own length is fixed (2,221 cycles, and 2,228 with a fold on
 an idle table), so ``ESTIMATOR_CYCLES`` is compared exactly in every case.
 
 Model checks
@@ -338,7 +338,7 @@ Figures
    * - ``estimator_cycles``
      - ``ESTIMATOR_CYCLES``, which the fold test also bounds from the output of the last
        captured cycle to the change of ``FOLD_COUNT`` seen by polling
-     - 2,227 (polled between 2,213 and 2,243)
+     - 2,228 (polled between 2,214 and 2,244)
 
 The twelve runs take about 5 s together.
 

@@ -9,7 +9,7 @@ BINS = 128
 SNAPSHOT_WORDS = 512
 # estimate length from the capture's last write, and a fold's own cycles on an idle table
 ESTIMATE_CYCLES = 2221
-FOLD_CYCLES = 6
+FOLD_CYCLES = 7
 BRANCH_TAPS = 6
 LATENCY = 13
 REGISTER_COUNT = 48

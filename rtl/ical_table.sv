@@ -47,6 +47,7 @@ module ical_table
     FOLD_CAPTURE,
     FOLD_DIFFERENCE,
     FOLD_WRITE,
+    FOLD_STORE,
     BLEND_READ,
     BLEND_CAPTURE,
     BLEND_DIFFERENCE,
@@ -54,7 +55,8 @@ module ical_table
     ACCESS_READ,
     ACCESS_CAPTURE,
     ACCESS_OUTPUT,
-    ACCESS_WRITE
+    ACCESS_WRITE,
+    ACCESS_STORE
   } state_t;
 
   state_t      state;
@@ -75,13 +77,13 @@ module ical_table
 
   // the last cycle of an operation grants the next. a request stays up until the edge after
   // its done pulse, so that cycle and the done cycle ignore it
-  assign free = state == IDLE || state == FOLD_WRITE || state == BLEND_RESULT
-             || state == ACCESS_OUTPUT || state == ACCESS_WRITE;
+  assign free = state == IDLE || state == FOLD_STORE || state == BLEND_RESULT
+             || state == ACCESS_OUTPUT || state == ACCESS_STORE;
 
-  assign fold_waiting   = fold_request && !fold_done && state != FOLD_WRITE;
+  assign fold_waiting   = fold_request && !fold_done && state != FOLD_STORE;
   assign blend_waiting  = blend_request && !blend_done && state != BLEND_RESULT;
   assign access_waiting = access_request && !access_done
-                       && state != ACCESS_OUTPUT && state != ACCESS_WRITE;
+                       && state != ACCESS_OUTPUT && state != ACCESS_STORE;
 
   assign fold_grant   = free && fold_waiting;
   assign blend_grant  = free && !fold_waiting && blend_waiting;
@@ -94,11 +96,13 @@ module ical_table
       FOLD_READ:        state_next = FOLD_CAPTURE;
       FOLD_CAPTURE:     state_next = FOLD_DIFFERENCE;
       FOLD_DIFFERENCE:  state_next = FOLD_WRITE;
+      FOLD_WRITE:       state_next = FOLD_STORE;
       BLEND_READ:       state_next = BLEND_CAPTURE;
       BLEND_CAPTURE:    state_next = BLEND_DIFFERENCE;
       BLEND_DIFFERENCE: state_next = BLEND_RESULT;
       ACCESS_READ:      state_next = ACCESS_CAPTURE;
       ACCESS_CAPTURE:   state_next = ACCESS_OUTPUT;
+      ACCESS_WRITE:     state_next = ACCESS_STORE;
       default:          state_next = IDLE;
     endcase
 
@@ -158,9 +162,9 @@ module ical_table
       access_done <= 1'b0;
     end else begin
       init_done   <= state == INIT && address_even == 6'd63;
-      fold_done   <= state == FOLD_WRITE;
+      fold_done   <= state == FOLD_STORE;
       blend_done  <= state == BLEND_RESULT;
-      access_done <= state == ACCESS_OUTPUT || state == ACCESS_WRITE;
+      access_done <= state == ACCESS_OUTPUT || state == ACCESS_STORE;
     end
   end
 
@@ -180,10 +184,10 @@ module ical_table
                    || (state == ACCESS_READ && !parity && selected[k]);
       read_odd[k]   = state == BLEND_READ || (state == FOLD_READ && parity)
                    || (state == ACCESS_READ && parity && selected[k]);
-      write_even[k] = state == INIT || (state == FOLD_WRITE && !parity)
-                   || (state == ACCESS_WRITE && !parity && selected[k]);
-      write_odd[k]  = state == INIT || (state == FOLD_WRITE && parity)
-                   || (state == ACCESS_WRITE && parity && selected[k]);
+      write_even[k] = state == INIT || (state == FOLD_STORE && !parity)
+                   || (state == ACCESS_STORE && !parity && selected[k]);
+      write_odd[k]  = state == INIT || (state == FOLD_STORE && parity)
+                   || (state == ACCESS_STORE && parity && selected[k]);
     end
   end
 
@@ -192,14 +196,13 @@ module ical_table
   logic        target_load_next;
   logic        difference_load_next;
   logic        result_load_next;
-  logic [63:0] write_word;
+  logic        word_load_next;
 
   assign fold_mode_next       = state == FOLD_CAPTURE || state == FOLD_DIFFERENCE;
   assign target_load_next     = state == FOLD_READ;
   assign difference_load_next = state == FOLD_CAPTURE || state == BLEND_CAPTURE;
   assign result_load_next     = state == BLEND_DIFFERENCE;
-  assign write_word           = init_busy ? {16'd0, DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_OFFSET}
-                                          : access_write_data;
+  assign word_load_next       = state == FOLD_DIFFERENCE || (access_grant && access_write);
 
   // slices
   logic [3:0][63:0] read_word;
@@ -214,13 +217,14 @@ module ical_table
     .write_odd            (write_odd[0]),
     .address_even         (address_even),
     .address_odd          (address_odd),
-    .write_word           (write_word),
+    .write_word           (access_write_data),
     .parity               (parity),
     .read_word            (read_word[0]),
     .fold_mode_next       (fold_mode_next),
     .target_load_next     (target_load_next),
     .difference_load_next (difference_load_next),
     .result_load_next     (result_load_next),
+    .word_load_next       (word_load_next),
     .fold_valid           (fold_valid),
     .applied_offset       (fold_applied_offset[0]),
     .applied_gain         (fold_applied_gain[0]),
@@ -245,13 +249,14 @@ module ical_table
     .write_odd            (write_odd[1]),
     .address_even         (address_even),
     .address_odd          (address_odd),
-    .write_word           (write_word),
+    .write_word           (access_write_data),
     .parity               (parity),
     .read_word            (read_word[1]),
     .fold_mode_next       (fold_mode_next),
     .target_load_next     (target_load_next),
     .difference_load_next (difference_load_next),
     .result_load_next     (result_load_next),
+    .word_load_next       (word_load_next),
     .fold_valid           (fold_valid),
     .applied_offset       (fold_applied_offset[1]),
     .applied_gain         (fold_applied_gain[1]),
@@ -276,13 +281,14 @@ module ical_table
     .write_odd            (write_odd[2]),
     .address_even         (address_even),
     .address_odd          (address_odd),
-    .write_word           (write_word),
+    .write_word           (access_write_data),
     .parity               (parity),
     .read_word            (read_word[2]),
     .fold_mode_next       (fold_mode_next),
     .target_load_next     (target_load_next),
     .difference_load_next (difference_load_next),
     .result_load_next     (result_load_next),
+    .word_load_next       (word_load_next),
     .fold_valid           (fold_valid),
     .applied_offset       (fold_applied_offset[2]),
     .applied_gain         (fold_applied_gain[2]),
@@ -307,13 +313,14 @@ module ical_table
     .write_odd            (write_odd[3]),
     .address_even         (address_even),
     .address_odd          (address_odd),
-    .write_word           (write_word),
+    .write_word           (access_write_data),
     .parity               (parity),
     .read_word            (read_word[3]),
     .fold_mode_next       (fold_mode_next),
     .target_load_next     (target_load_next),
     .difference_load_next (difference_load_next),
     .result_load_next     (result_load_next),
+    .word_load_next       (word_load_next),
     .fold_valid           (fold_valid),
     .applied_offset       (fold_applied_offset[3]),
     .applied_gain         (fold_applied_gain[3]),

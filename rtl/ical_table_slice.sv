@@ -1,4 +1,6 @@
-module ical_table_slice (
+module ical_table_slice
+  import ical_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -20,6 +22,7 @@ module ical_table_slice (
   input  logic        target_load_next,
   input  logic        difference_load_next,
   input  logic        result_load_next,
+  input  logic        word_load_next,
 
   // fold
   input  logic        fold_valid,
@@ -41,8 +44,9 @@ module ical_table_slice (
   // field order in a word: offset, gain, skew, confidence
   localparam logic [2:0] FIELD_SIGNED = 3'b101;
 
-  // macros
+  // macros, written from a register beside them
   logic [63:0] memory_word;
+  logic [63:0] write_q;
   logic [63:0] even_data;
   logic [63:0] odd_data;
 
@@ -52,7 +56,7 @@ module ical_table_slice (
     .write      (write_even),
     .read       (read_even),
     .address    (address_even),
-    .write_data (memory_word),
+    .write_data (write_q),
     .read_data  (even_data)
   );
 
@@ -62,7 +66,7 @@ module ical_table_slice (
     .write      (write_odd),
     .read       (read_odd),
     .address    (address_odd),
-    .write_data (memory_word),
+    .write_data (write_q),
     .read_data  (odd_data)
   );
 
@@ -299,6 +303,33 @@ module ical_table_slice (
   assign fold_word = {fold_valid ? confidence_next : confidence, result[2], result[1], result[0]};
 
   assign memory_word = fold_mode ? fold_word : write_word;
+
+  // the word register holds the default word through initialization after reset
+  logic word_load;
+  logic word_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_load <= 1'b0;
+    end else begin
+      word_load <= word_load_next;
+    end
+  end
+
+  ical_clock_gate u_gate_word (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= {16'd0, DEFAULT_SKEW, DEFAULT_GAIN, DEFAULT_OFFSET};
+    end else begin
+      write_q <= memory_word;
+    end
+  end
 
   // blend result
   logic [2:0][15:0] blend_q;
