@@ -19,7 +19,7 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
-        clock_trunk cts hold route finish gds picture \
+        clock_trunk cts hold route route_repair finish gds picture \
         early check_floorplan eqcheck ci clean bench model function \
         check_clock_tree check_grid_current check_scan_flush check_reset own_checks FORCE
 
@@ -74,6 +74,7 @@ $(eval $(call stage,10_clock_trunk,clock_trunk,$(BUILD)/8_place_detail.odb))
 $(eval $(call stage,11_cts,cts,$(BUILD)/10_clock_trunk.odb))
 $(eval $(call stage,12_hold,hold,$(BUILD)/11_cts.odb))
 $(eval $(call stage,13_route,route,$(BUILD)/12_hold.odb))
+$(eval $(call stage,14_route_repair,route_repair,$(BUILD)/13_route.odb))
 
 scan_chains: $(BUILD)/7_scan_chains.odb
 place_detail: $(BUILD)/8_place_detail.odb
@@ -82,6 +83,7 @@ clock_trunk: $(BUILD)/10_clock_trunk.odb
 cts: $(BUILD)/11_cts.odb
 hold: $(BUILD)/12_hold.odb
 route: $(BUILD)/13_route.odb
+route_repair: $(BUILD)/14_route_repair.odb
 
 # slow-corner timing and utilization after the first global route, and the DEF
 # for the early sign-off
@@ -92,11 +94,11 @@ placed: $(BUILD)/placed.def
 
 # extracted timing and the hand-off views
 FINAL := $(BUILD)/final/$(DESIGN)
-$(FINAL).def: $(call hashed,$(BUILD)/13_route.odb flow/finish.tcl $(FLOW_COMMON))
-	$(PLACE_AND_ROUTE) flow/finish.tcl 2>&1 | tee $(LOGS)/14_finish.log
+$(FINAL).def: $(call hashed,$(BUILD)/14_route_repair.odb flow/finish.tcl $(FLOW_COMMON))
+	$(PLACE_AND_ROUTE) flow/finish.tcl 2>&1 | tee $(LOGS)/15_finish.log
 
 $(FINAL).gds: $(call hashed,$(FINAL).def flow/gds.py)
-	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def_file=$(FINAL).def -rd out=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/15_gds.log
+	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def_file=$(FINAL).def -rd out=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/16_gds.log
 
 $(FINAL).png: $(FINAL).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1

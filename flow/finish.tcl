@@ -1,14 +1,10 @@
 source flow/load.tcl
-load_stage 13_route {} 1
+load_stage 14_route_repair {} 1
 set reports $build_dir/reports
 file mkdir $reports $build_dir/final
 
 # extracted wires, read back for timing at both corners
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final/$design_top.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/final/$design_top.spef
-}
+extract_and_read $build_dir/final/$design_top.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/final_setup.rpt

@@ -71,3 +71,17 @@ proc macro_bands {} {
   }
   return $bands
 }
+
+# extracted wires, read back at every corner
+proc extract_and_read {spef} {
+  global rcx_rules cut_ohms corners
+  dict for {layer ohms} $cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $spef
+  }
+}

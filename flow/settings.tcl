@@ -8,7 +8,9 @@ set snapshot_sram RM_IHPSG13_1P_512x16_c2_bm_bist
 set macro_masters [list $table_sram $snapshot_sram]
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
-set rcx_rules $platform_dir/rcx_patterns.rules
+# extraction as sign-off runs it: the kit's OpenRCX rules and its cut resistances
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # run
 set design_top ical_top
@@ -131,6 +133,10 @@ set hold_margin 0.1
 # at the slow corner and faster at the fast one
 set routed_setup_margin 0.3
 set routed_hold_margin 0.15
+# after routing, on the extracted wires; sign-off reads the slow corner with
+# its maximum RC, some 0.3 ns slower on the worst paths
+set extracted_setup_margin 0.4
+set extracted_hold_margin 0.1
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
