@@ -75,10 +75,13 @@ proc macro_bands {} {
 # extracted wires, read back at every corner
 proc extract_and_read {spef} {
   global rcx_rules cut_ohms corners
-  dict for {layer ohms} $cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  if {![info exists ::extraction_ready]} {
+    dict for {layer ohms} $cut_ohms {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_ready 1
   }
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   foreach corner [dict keys $corners] {

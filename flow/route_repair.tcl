@@ -3,11 +3,6 @@ load_stage 13_route {} 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# one round of repair on the extracted wires of the routed block
-extract_and_read $build_dir/13_route.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
 # the pins and places of every net, to find the ones that the repair touches
 proc net_shapes {} {
   set shapes {}
@@ -22,30 +17,40 @@ proc net_shapes {} {
   }
   return $shapes
 }
-set before [net_shapes]
 
-remove_fillers
-global_route -start_incremental
-unset_dont_use $hold_cell
-repair_timing -setup -skip_pin_swap -setup_margin $extracted_setup_margin
-repair_timing -hold -hold_margin $extracted_hold_margin
-detailed_placement
+# rounds of repair on the extracted wires of the routed block; a second round
+# sees the wires that the first one changed
+for {set round 0} {$round < $extracted_rounds} {incr round} {
+  extract_and_read $build_dir/14_route_repair_$round.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  set before [net_shapes]
 
-set rerouted 0
-dict for {name pins} [net_shapes] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  remove_fillers
+  global_route -start_incremental
+  unset_dont_use $hold_cell
+  # sign-off's maximum RC loads long nets some 5% more than this extraction
+  repair_design -cap_margin $extracted_limit_margin -slew_margin $extracted_limit_margin
+  repair_timing -setup -skip_pin_swap -setup_margin $extracted_setup_margin
+  repair_timing -hold -hold_margin $extracted_hold_margin
+  detailed_placement
+
+  set rerouted 0
+  dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
-  incr rerouted
-}
-puts "repair: $rerouted nets to route again"
-global_route -end_incremental
+  puts "repair: round $round, $rerouted nets to route again"
+  global_route -end_incremental
 
-filler_placement $fill_cells
-global_connect
-check_supplies {VDD VSS}
-detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 0
+  filler_placement $fill_cells
+  global_connect
+  check_supplies {VDD VSS}
+  detailed_route -output_drc $build_dir/reports/route_repair_drc.rpt -verbose 0
+}
 check_antennas -report_file $build_dir/reports/antennas.rpt
 save_stage 14_route_repair

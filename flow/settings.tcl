@@ -137,6 +137,8 @@ set routed_hold_margin 0.15
 # its maximum RC, some 0.3 ns slower on the worst paths
 set extracted_setup_margin 0.4
 set extracted_hold_margin 0.1
+set extracted_limit_margin 10
+set extracted_rounds 2
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
