@@ -18,6 +18,41 @@ set least_cuts [expr {int(ceil($rail_current / ($current_share * [dc_limit TopVi
 puts [format "edges: %.1f mA a rail, Metal5 jumpers %.2f um wide, %d TopVia1 cuts an end" \
   $rail_current $jumper_width $least_cuts]
 
+# Metal5 wider than 30 um needs slits, so a jumper is laid as fingers
+set finger_width 25.0
+set finger_gap 2.0
+proc fingers {x0 x1} {
+  global finger_width finger_gap
+  set count [expr {int(ceil(($x1 - $x0 + $finger_gap) / ($finger_width + $finger_gap)))}]
+  set width [expr {($x1 - $x0 - ($count - 1) * $finger_gap) / $count}]
+  set spans {}
+  for {set i 0} {$i < $count} {incr i} {
+    set start [expr {$x0 + $i * ($width + $finger_gap)}]
+    lappend spans $start [expr {$start + $width}]
+  }
+  return $spans
+}
+
+# a jumper's fingers, with TopVia1 cuts to the pad above one end and to the bar at the
+# other; each end's cuts together carry the whole rail
+proc finger_jumper {net x0 y0 x1 y1 pad_x0 pad_y0 pad_x1 pad_y1 bar_y0 bar_y1} {
+  global least_cuts
+  set pad_cuts 0
+  set bar_cuts 0
+  foreach {fx0 fx1} [fingers $x0 $x1] {
+    box $net Metal5 $fx0 $y0 $fx1 $y1
+    set left [expr {max($fx0, $pad_x0)}]
+    set right [expr {min($fx1, $pad_x1)}]
+    if {$right - $left > 0.84} {
+      incr pad_cuts [via_array $net $left $pad_y0 $right $pad_y1 0]
+    }
+    incr bar_cuts [via_array $net $fx0 $bar_y0 $fx1 $bar_y1 0]
+  }
+  if {$pad_cuts < $least_cuts || $bar_cuts < $least_cuts} {
+    flow_fail "jumper at $x0 $y0 has $pad_cuts and $bar_cuts TopVia1 cuts, under $least_cuts"
+  }
+}
+
 proc um {value} {
   expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron] / 5.0)) * 5}
 }
@@ -66,13 +101,23 @@ proc via_room {x0 y0 x1 y1} {
 }
 
 set via_masters {}
-proc via_array {net x0 y0 x1 y1} {
+proc via_array {net x0 y0 x1 y1 {need -1}} {
   global via_masters block tech least_cuts
   set pitch 0.84
   set columns [expr {int(floor(($x1 - $x0 - 0.84 + 0.42) / $pitch))}]
   set rows [expr {int(floor(($y1 - $y0 - 0.84 + 0.42) / $pitch))}]
-  if {$columns * $rows < $least_cuts} {
+  if {$need < 0} {
+    set need $least_cuts
+  }
+  if {$columns < 1 || $rows < 1} {
+    set columns 0
+    set rows 0
+  }
+  if {$columns * $rows < $need} {
     flow_fail "room for only [expr {$columns * $rows}] TopVia1 cuts at $x0 $y0"
+  }
+  if {$columns * $rows == 0} {
+    return 0
   }
   set name tv1_${rows}x$columns
   if {![dict exists $via_masters $name]} {
@@ -164,11 +209,10 @@ foreach edge {north south} {
       box $net TopMetal1 $x0 $y0 $x1 $y1
       set jx0 [expr {$centre + $shift - $jumper_width / 2}]
       set jx1 [expr {$centre + $shift + $jumper_width / 2}]
-      box $net Metal5 $jx0 {*}[lindex [band $edge 1.0 [expr {[lindex $inboard_bar 1] - 2.0}]] 0] $jx1 \
-        [lindex [band $edge 1.0 [expr {[lindex $inboard_bar 1] - 2.0}]] 1]
-      via_array $net $x0 {*}[lindex [band $edge 1.0 $tap_depth] 0] $x1 [lindex [band $edge 1.0 $tap_depth] 1]
+      lassign [band $edge 1.0 [expr {[lindex $inboard_bar 1] - 2.0}]] jy0 jy1
       lassign [band $edge [expr {[lindex $inboard_bar 0] + 1.0}] [expr {[lindex $inboard_bar 1] - 2.0}]] vy0 vy1
-      via_array $net $jx0 $vy0 $jx1 $vy1
+      lassign [band $edge 1.0 $tap_depth] ty0 ty1
+      finger_jumper $net $jx0 $jy0 $jx1 $jy1 $x0 $ty0 $x1 $ty1 $vy0 $vy1
       lappend jumpers $jx0 $jx1
     }
   }
@@ -224,10 +268,8 @@ foreach edge {north south} {
     box $net TopMetal1 $x0 $sy0 $x1 $sy1
     box $net TopMetal1 $px0 $ly0 $px1 $ly1
     lassign [band $edge [expr {[lindex $outboard_bar 0] + 2.0}] [lindex $landing 1]] my0 my1
-    box $net Metal5 $jx0 $my0 $jx1 $my1
-    via_array $net $px0 $ly0 $px1 $ly1
     lassign [band $edge [expr {[lindex $outboard_bar 0] + 2.0}] [lindex $outboard_bar 1]] oy0 oy1
-    via_array $net $jx0 $oy0 $jx1 $oy1
+    finger_jumper $net $jx0 $my0 $jx1 $my1 $px0 $ly0 $px1 $ly1 $oy0 $oy1
     lappend jumpers $jx0 $jx1
   }
   puts "edges: $edge, [llength $fractions] taps a rail, [expr {[llength $jumpers] / 2}] jumpers, $skipped straps of $outboard_net left to the other edge and the rails"
