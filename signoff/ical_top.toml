@@ -1,10 +1,14 @@
 include = "signoff/ical_top.limits.toml"
 design = "design.json"
 
+# the flow's build folder; another layout is judged with -D build=FOLDER
+[vars]
+build = "build/ical_top"
+
 [files]
-synth = "build/ical_top/synth/ical_top.v"
-def = "build/ical_top/final/ical_top.def"
-gds = "build/ical_top/final/ical_top.gds"
+synth = "$build/synth/ical_top.v"
+def = "$build/final/ical_top.def"
+gds = "$build/final/ical_top.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
