@@ -19,7 +19,7 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
-        clock_trunk cts hold route route_repair finish gds picture \
+        clock_trunk cts hold route route_repair finish gds picture handoff \
         early check_floorplan eqcheck ci clean bench model function \
         check_clock_tree check_grid_current check_scan_flush check_reset own_checks FORCE
 
@@ -138,6 +138,18 @@ function:
 
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+# hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and
+# constraints; each corner's model is written in a session of its own
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/$(DESIGN).lef: $(call hashed,$(FINAL).def flow/handoff.tcl $(FLOW_COMMON))
+	HANDOFF_CORNER=slow $(PLACE_AND_ROUTE) flow/handoff.tcl 2>&1 | tee $(LOGS)/17_handoff_slow.log
+	HANDOFF_CORNER=fast $(PLACE_AND_ROUTE) flow/handoff.tcl 2>&1 | tee $(LOGS)/17_handoff_fast.log
+
+handoff: $(HANDOFF)/$(DESIGN).lef $(FINAL).gds
+	cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(HANDOFF)/
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF)/
 
 # the project's own checks of the final layout, beside the sign-off run
 SIGNOFF_DIR := build/signoff/$(DESIGN)

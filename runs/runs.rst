@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow and the checks that judged it. Slack is at the slow corner
+(setup) and the worst corner (hold), in ns. Overflow is the global router's at the stage
+named. DRC counts the kit deck's markers in the sign-off run. Area is the cell area without
+macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - placement-1
+     - c437ceb
+     - global route after placement, ideal clocks
+     - -0.306
+     - -1.43
+     - -0.369 (before the tree)
+     - not recorded
+     - not run
+     - 862,070
+   * - placement-2
+     - 91dab21
+     - global route after placement, ideal clocks
+     - +0.207
+     - 0
+     - not recorded
+     - 845
+     - not run
+     - not recorded
+   * - signoff-1
+     - 71e3bcd
+     - GDS, whole sign-off run
+     - -0.149
+     - -0.297
+     - +0.055
+     - 0 after detailed routing
+     - 5
+     - 928,800
+   * - routed-2
+     - 06768c3
+     - GDS, sign-off timing, clock and electrical checks
+     - +0.234
+     - 0
+     - +0.038
+     - 0 after detailed routing
+     - not run
+     - 959,657
