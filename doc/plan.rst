@@ -237,6 +237,40 @@ tied SRAM pins and the SRAM hold delays make the rest. The twelve macros take 0.
 (0.66 + 0.585) / 0.52 = 2.39 mm2, which at 1.6:1 gives 1,960 x 1,225 um. The outline is
 fixed at RTL freeze from the netlist of that time.
 
+The frozen netlist holds 0.736 mm2 of cells with 6,656 flops. The scan swap adds
+0.097 mm2 and the planned 700 hold delays 0.011 mm2, so cells take 0.845 mm2 and macros
+0.585 mm2. At 52% the core is 2.752 mm2, 2,160.48 x 1,273.86 um. The north and south edges
+carry two supply bars each and the taps, so the die is 2,180.64 x 1,364.58 um (2.976 mm2,
+1.598:1). Placement fills 52.7% of the core.
+
+.. list-table:: Supply taps (TopMetal1, 20 x 8 um, centres in um from the die's west edge)
+   :header-rows: 1
+
+   * - Edge
+     - Position
+     - VDD
+     - VSS
+   * - north
+     - 1/6
+     - 348.44
+     - 378.44
+   * - north
+     - 1/2
+     - 1,075.32
+     - 1,105.32
+   * - north
+     - 5/6
+     - 1,802.20
+     - 1,832.20
+   * - south
+     - 1/4
+     - 530.16
+     - 560.16
+   * - south
+     - 3/4
+     - 1,620.48
+     - 1,650.48
+
 Bands
 ~~~~~
 
@@ -249,7 +283,7 @@ Bands
    * - north
      - about 430 um
      - two columns of table SRAMs at the west and east ends (slices 0 and 1 west, 2 and 3
-       east), each slice the pair (k, 0) R0 above (k, 1) MX around a 70 um channel with
+       east), each slice the pair (k, 0) R0 above (k, 1) MX around a 100 um channel with
        the slice's flops, hold delays and fold and blend datapath; between the columns a
        390 um strip with the sequencer interface, registers, table arbiter and
        interpolator, under the north pins
@@ -263,7 +297,9 @@ Bands
        synchronizers and the clock entry at the southwest corner
 
 A column is 784.5 um wide and two of them with the middle strip take 1,959 um. Two slices
-of 2 x 64.36 um plus their channels give about 400 um of the north band. The four snapshot
+of 2 x 64.36 um plus their channels give about 460 um of the north band. The channel was
+planned at 70 um, but at that width 446 nets leave each slice against 326 free tracks at
+the channel's mouth and global routing failed, so it is 100 um. The four snapshot
 macros take 947 um of the south band's width and 191 um of its height.
 
 Only the blended offset, gain and skew (48 bits per sub-ADC), the fold inputs and the
@@ -366,3 +402,10 @@ domain holds too few flops for a tenth of the total, so the balance applies to t
 and none ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with the
 test enable on ``scan_en``. In test mode the reset synchronizers are bypassed, and every
 SRAM is disabled while ``scan_en`` is 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 91dab21, the first commit at which the complete RTL met timing
+through the layout. From there on an RTL change needs a reason from a report, a review
+row or a failing test, and the outline above stays as it is.
