@@ -116,7 +116,7 @@ does not exist yet.
      - One TopMetal1 bar for each rail on each edge, one outboard of the other, with
        Metal5 jumpers sized for their current where a strap or tap crosses the other
        rail's bar.
-     - sign-off IR drop and the project's current-density script, per rail (not run yet)
+     - sign-off IR drop per rail; the project's current-density script
    * - R15
      - With all eight table SRAMs' data leaving one side of the table area, about 800
        nets need over 90% of the free Metal5 tracks.
@@ -130,13 +130,13 @@ does not exist yet.
      - high
      - Hold repair with the slow corner loaded, about 700 delay cells budgeted in the
        channels.
-     - sign-off hold at the slow corner (not run yet)
+     - sign-off hold at the slow and fast corners
    * - R17
      - The ``seq_clk`` domain holds 360 to 400 flops against about 700 per ``adc_clk``
        chain, so a 10% balance over nine chains always fails.
      - medium
      - The balance applies to the eight ``adc_clk`` chains; chain 8 is no longer.
-     - scan check in CI and the scan-shift simulation (not written yet)
+     - chain lengths in the CI floorplan check; the scan-shift simulation
    * - R18
      - 0.60 mm2 of cells allows only about 5,400 scan flops, and tie and hold cells were
        left out, so the stated core ran at 54.5% and the bands overran its height.
