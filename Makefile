@@ -21,7 +21,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         clock_trunk cts hold route route_repair finish gds picture handoff \
         early check_floorplan eqcheck ci clean bench model function \
-        check_clock_tree check_grid_current check_scan_flush check_reset own_checks FORCE
+        check_clock_tree check_grid_current check_scan_flush check_reset own_checks signoff FORCE
 
 all: placed
 
@@ -158,7 +158,7 @@ check_clock_tree: $(FINAL).def
 	scripts/check_clock_tree.sh $(FINAL).v $(SIGNOFF_DIR)/parasitics
 
 check_grid_current:
-	python3 scripts/check_grid_current.py --ir $(SIGNOFF_DIR)/ir --def $(SIGNOFF_DIR)/layout/final.def
+	python3 scripts/check_grid_current.py --ir $(SIGNOFF_DIR)/ir --def $(FINAL).def
 
 check_scan_flush: $(FINAL).def
 	scripts/check_scan_flush.sh $(FINAL).v
@@ -167,6 +167,12 @@ check_reset: $(FINAL).def
 	$(RESET_SIMULATION) $(FINAL).v
 
 own_checks: check_clock_tree check_grid_current check_scan_flush check_reset
+
+# the whole sign-off run on the routed block, then the project's own checks; the checks
+# read that run's parasitics and current files
+signoff: gds handoff
+	signoff run signoff/$(DESIGN).toml -j 12
+	$(MAKE) own_checks
 
 clean:
 	rm -rf $(BUILD)
