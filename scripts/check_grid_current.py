@@ -110,15 +110,43 @@ for (net, layer), shapes in wires.items():
             lines[(net, layer, "v", round(x0, 3))].append((y0, y1, width))
 
 
+# the same wires as rectangles, in 20 um buckets, for segments that the grid analysis lays
+# across wide shapes (bars, taps, jumpers), often not along a centre line
+BUCKET = 20.0
+rectangles = collections.defaultdict(list)
+for (net, layer), shapes in wires.items():
+    for x0, y0, x1, y1, width in shapes:
+        half = width / 2
+        box = (x0 - half, y0 - half, x1 + half, y1 + half)
+        for bx in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+            for by in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                rectangles[(net, layer, bx, by)].append(box)
+
+
+def across(net, layer, x0, y0, x1, y1):
+    key = (net, layer, int(x0 // BUCKET), int(y0 // BUCKET))
+    best = None
+    for bx0, by0, bx1, by1 in rectangles.get(key, []):
+        if all(bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3 for x, y in ((x0, y0), (x1, y1))):
+            if y0 == y1:
+                width = by1 - by0
+            elif x0 == x1:
+                width = bx1 - bx0
+            else:
+                width = min(bx1 - bx0, by1 - by0)
+            best = width if best is None else max(best, width)
+    return best
+
+
 def wire_width(net, layer, x0, y0, x1, y1):
     if y0 == y1:
         key, low, high = (net, layer, "h", round(y0, 3)), min(x0, x1), max(x0, x1)
     elif x0 == x1:
         key, low, high = (net, layer, "v", round(x0, 3)), min(y0, y1), max(y0, y1)
     else:
-        return None
+        return across(net, layer, x0, y0, x1, y1)
     widths = [w for a, b, w in lines.get(key, []) if a - 1e-3 <= low and high <= b + 1e-3]
-    return max(widths) if widths else None
+    return max(widths) if widths else across(net, layer, x0, y0, x1, y1)
 
 
 tap_rows = []
