@@ -57,12 +57,18 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
 # cuts of each via in the DEF
 cuts = {}
+extents = {}
 vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
 for entry in re.split(r"\n\s*- ", "\n" + vias.group(1)) if vias else []:
     name = entry.split()[0] if entry.split() else None
     if not name:
         continue
+    size = re.search(r"CUTSIZE (\d+) (\d+).*?CUTSPACING (\d+) (\d+)", entry, re.S)
     rowcol = re.search(r"ROWCOL (\d+) (\d+)", entry)
+    if size and rowcol:
+        rows_, columns_ = int(rowcol.group(1)), int(rowcol.group(2))
+        extents[name] = ((columns_ * (int(size.group(1)) + int(size.group(3)))) / units / 2,
+                         (rows_ * (int(size.group(2)) + int(size.group(4)))) / units / 2)
     if rowcol:
         cuts[name] = int(rowcol.group(1)) * int(rowcol.group(2))
     else:
@@ -74,6 +80,7 @@ for entry in re.split(r"\n\s*- ", "\n" + vias.group(1)) if vias else []:
 # supply wires and vias by net, in um
 wires = collections.defaultdict(list)
 via_cuts = {}
+via_boxes = collections.defaultdict(list)
 special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
 if not special:
     fail(f"no SPECIALNETS in {args.def_file}")
@@ -97,6 +104,10 @@ for net_block in re.split(r"\n\s*- ", special.group(1)):
             path.append((x, y))
         if tail and tail[0] in cuts:
             via_cuts[(net, layer, round(x, 3), round(y, 3))] = cuts[tail[0]]
+            half_x, half_y = extents.get(tail[0], (0.5, 0.5))
+            for bx in range(int((x - half_x) // 20.0), int((x + half_x) // 20.0) + 1):
+                for by in range(int((y - half_y) // 20.0), int((y + half_y) // 20.0) + 1):
+                    via_boxes[(net, layer, bx, by)].append((x - half_x, y - half_y, x + half_x, y + half_y))
         for (x0, y0), (x1, y1) in zip(path, path[1:]):
             wires[(net, layer)].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), width))
 
@@ -149,9 +160,55 @@ def wire_width(net, layer, x0, y0, x1, y1):
     return max(widths) if widths else across(net, layer, x0, y0, x1, y1)
 
 
+# placed instances, whose own pins the grid analysis also reports
+sizes = {}
+lef_files = [args.lef.replace("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
+lef_files += [os.path.expandvars(f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{name}.lef")
+              for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist")]
+for path in lef_files:
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+    master = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            master = words[1]
+        elif words[:1] == ["SIZE"] and master:
+            sizes[master] = (float(words[1]), float(words[3]))
+instance_boxes = collections.defaultdict(list)
+components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+if not components:
+    fail(f"no COMPONENTS in {args.def_file}")
+for master, ix, iy, orient in re.findall(r"^\s*- \S+ (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components.group(1), re.M):
+    if master not in sizes:
+        fail(f"no LEF size for {master}")
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x0, y0 = int(ix) / units, int(iy) / units
+    for bx in range(int(x0 // BUCKET), int((x0 + width) // BUCKET) + 1):
+        for by in range(int(y0 // BUCKET), int((y0 + height) // BUCKET) + 1):
+            instance_boxes[(bx, by)].append((x0, y0, x0 + width, y0 + height))
+
+
+def in_instance(x0, y0, x1, y1):
+    for bx0, by0, bx1, by1 in instance_boxes.get((int(x0 // BUCKET), int(y0 // BUCKET)), []):
+        if all(bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3 for x, y in ((x0, y0), (x1, y1))):
+            return True
+    return False
+
+
+def in_via(net, layer, x, y):
+    for bx0, by0, bx1, by1 in via_boxes.get((net, layer, int(x // BUCKET), int(y // BUCKET)), []):
+        if bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3:
+            return True
+    return False
+
+
 tap_rows = []
 for net in ("VDD", "VSS"):
     worst = {}
+    pin_segments = 0
     unmatched = 0
     unmatched_current = 0.0
     rows = 0
@@ -171,6 +228,9 @@ for net in ("VDD", "VSS"):
             current = amperes * 1e3 * args.scale
             if layer0 == layer1:
                 width = wire_width(net, layer0, x0, y0, x1, y1)
+                if width is None and in_instance(x0, y0, x1, y1):
+                    pin_segments += 1
+                    continue
                 if width is None:
                     unmatched += 1
                     unmatched_current = max(unmatched_current, current)
@@ -183,6 +243,12 @@ for net in ("VDD", "VSS"):
                 lower = layer0 if cut_above.get(layer0) and order.index(layer0) < order.index(layer1) else layer1
                 layer = cut_above.get(lower)
                 count = via_cuts.get((net, lower, round(x0, 3), round(y0, 3)))
+                # a node inside a via array away from its centre is taken as one cut
+                if layer is not None and not count and in_via(net, lower, x0, y0):
+                    count = 1
+                if layer is not None and not count and in_instance(x0, y0, x0, y0):
+                    pin_segments += 1
+                    continue
                 if layer is None or not count:
                     unmatched += 1
                     unmatched_current = max(unmatched_current, current)
@@ -198,7 +264,8 @@ for net in ("VDD", "VSS"):
                 failures.append(f"{net} {where}: {density:.3f} mA over {limits[layer]:.3f}")
     if rows == 0:
         fail(f"{net}: no segments")
-    print(f"{net}: {rows} segments, currents scaled by {args.scale}, limit {args.share:.0%} of the LEF's")
+    print(f"{net}: {rows} segments, currents scaled by {args.scale}, limit {args.share:.0%} of the LEF's, "
+          f"{pin_segments} on instance pins not judged")
     for layer in order:
         if layer in worst:
             ratio, density, where = worst[layer]
