@@ -72,6 +72,11 @@ for entry in re.split(r"\n\s*- ", "\n" + vias.group(1)) if vias else []:
     if rowcol:
         cuts[name] = int(rowcol.group(1)) * int(rowcol.group(2))
     else:
+        corners = [abs(int(v)) for v in re.findall(r"RECT \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry) for v in v]
+        if corners:
+            xs = [abs(int(v)) for rect in re.findall(r"RECT \S+ \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", entry) for v in rect]
+            ys = [abs(int(v)) for rect in re.findall(r"RECT \S+ \( -?\d+ (-?\d+) \) \( -?\d+ (-?\d+) \)", entry) for v in rect]
+            extents[name] = (max(xs) / units, max(ys) / units)
         layers = re.findall(r"RECT (\S+) \(", entry)
         counts = collections.Counter(layers)
         cut_layers = [layer for layer in counts if kinds.get(layer) == "CUT"]
@@ -107,11 +112,12 @@ for net_block in re.split(r"\n\s*- ", special.group(1)):
             half_x, half_y = extents.get(tail[0], (0.5, 0.5))
             for bx in range(int((x - half_x) // 20.0), int((x + half_x) // 20.0) + 1):
                 for by in range(int((y - half_y) // 20.0), int((y + half_y) // 20.0) + 1):
-                    via_boxes[(net, layer, bx, by)].append((x - half_x, y - half_y, x + half_x, y + half_y))
+                    via_boxes[(net, layer, bx, by)].append((x - half_x, y - half_y, x + half_x, y + half_y, cuts[tail[0]]))
         for (x0, y0), (x1, y1) in zip(path, path[1:]):
             wires[(net, layer)].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), width))
 
-# index wires by their centre line
+# index wires by their centre line; pieces that touch end to end are joined, with the
+# narrower width
 lines = collections.defaultdict(list)
 for (net, layer), shapes in wires.items():
     for x0, y0, x1, y1, width in shapes:
@@ -119,6 +125,14 @@ for (net, layer), shapes in wires.items():
             lines[(net, layer, "h", round(y0, 3))].append((x0, x1, width))
         else:
             lines[(net, layer, "v", round(x0, 3))].append((y0, y1, width))
+for key, pieces in lines.items():
+    joined = []
+    for low, high, width in sorted(pieces):
+        if joined and low <= joined[-1][1] + 1e-3 and width == joined[-1][2]:
+            joined[-1] = (joined[-1][0], max(high, joined[-1][1]), width)
+        else:
+            joined.append((low, high, width))
+    pieces.extend(piece for piece in joined if piece not in pieces)
 
 
 # the same wires as rectangles, in 20 um buckets, for segments that the grid analysis lays
@@ -146,6 +160,15 @@ def across(net, layer, x0, y0, x1, y1):
             else:
                 width = min(bx1 - bx0, by1 - by0)
             best = width if best is None else max(best, width)
+    if best is None:
+        # a segment from one shape into a joining one takes the narrower of the two
+        ends = []
+        for x, y in ((x0, y0), (x1, y1)):
+            found = [min(bx1 - bx0, by1 - by0) for bx0, by0, bx1, by1 in rectangles.get((net, layer, int(x // BUCKET), int(y // BUCKET)), [])
+                     if bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3]
+            ends.append(max(found) if found else None)
+        if None not in ends:
+            best = min(ends)
     return best
 
 
@@ -191,18 +214,23 @@ for master, ix, iy, orient in re.findall(r"^\s*- \S+ (\S+)[^;]*?\+ (?:PLACED|FIX
             instance_boxes[(bx, by)].append((x0, y0, x0 + width, y0 + height))
 
 
-def in_instance(x0, y0, x1, y1):
-    for bx0, by0, bx1, by1 in instance_boxes.get((int(x0 // BUCKET), int(y0 // BUCKET)), []):
-        if all(bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3 for x, y in ((x0, y0), (x1, y1))):
-            return True
-    return False
-
-
-def in_via(net, layer, x, y):
-    for bx0, by0, bx1, by1 in via_boxes.get((net, layer, int(x // BUCKET), int(y // BUCKET)), []):
+def inside_some_instance(x, y):
+    for bx0, by0, bx1, by1 in instance_boxes.get((int(x // BUCKET), int(y // BUCKET)), []):
         if bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3:
             return True
     return False
+
+
+# a pin segment may join the pins of two cells that share a rail
+def in_instance(x0, y0, x1, y1):
+    return inside_some_instance(x0, y0) and inside_some_instance(x1, y1)
+
+
+def via_at(net, layer, x, y):
+    for bx0, by0, bx1, by1, count in via_boxes.get((net, layer, int(x // BUCKET), int(y // BUCKET)), []):
+        if bx0 - 1e-3 <= x <= bx1 + 1e-3 and by0 - 1e-3 <= y <= by1 + 1e-3:
+            return count
+    return None
 
 
 tap_rows = []
@@ -242,10 +270,11 @@ for net in ("VDD", "VSS"):
             else:
                 lower = layer0 if cut_above.get(layer0) and order.index(layer0) < order.index(layer1) else layer1
                 layer = cut_above.get(lower)
-                count = via_cuts.get((net, lower, round(x0, 3), round(y0, 3)))
-                # a node inside a via array away from its centre is taken as one cut
-                if layer is not None and not count and in_via(net, lower, x0, y0):
-                    count = 1
+                # the analysis may put one node of a via array off its centre, on the pin below
+                count = via_cuts.get((net, lower, round(x0, 3), round(y0, 3))) \
+                    or via_cuts.get((net, lower, round(x1, 3), round(y1, 3)))
+                if layer is not None and not count:
+                    count = via_at(net, lower, x0, y0) or via_at(net, lower, x1, y1)
                 if layer is not None and not count and in_instance(x0, y0, x0, y0):
                     pin_segments += 1
                     continue
