@@ -446,20 +446,27 @@ the tree against the timer's limit, which is the constraints' ``set_max_transiti
 clock paths where one is given and Liberty's otherwise. The pin table of each run is kept
 in ``build/checks/clock_tree/MODE_CORNER.pins``.
 
-Note that the timer drops parasitic nodes of a net that has the name of an instance, as
-the trunk and region buffers' nets do. The check counts those nodes and fails, because the
-trunk's delay is then underestimated.
+Note that the timer drops parasitic nodes of a net that has the name of an instance, which
+the trunk and region buffers' nets once had. The check counts such nodes and fails on any,
+because the trunk's delay would then be underestimated.
 
 Supply current
 ~~~~~~~~~~~~~~
 
 The check reads the sign-off run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
 (amperes for each resistor of the grid model) and the DEF that the run analysed. A wire
-segment takes the width of the supply wire that contains it, and a via takes the number of
-cuts of the via placed at its node. The currents are scaled by 1.25 and compared with 70%
-of the layer's ``DCCURRENTDENSITY``. The tap currents are written to
-``build/checks/ir/taps.rst`` for the hand-off, unscaled. The grid model does not carry
-the cell pins' own shapes, and alternating current is not judged.
+segment takes the width of the supply wire that contains it. Pieces that touch end to end
+on one centre line count as one wire of the narrower width, a segment across a wide shape
+takes the shape's narrower side, and a segment from one shape into a joining one takes the
+narrower of the two. A via takes the number of cuts of the via array at either of its
+nodes, since the grid model may put the lower node on the pin under the array. Segments
+whose ends both lie in placed instances are the cells' and macros' own pins: they are
+counted and printed, and not judged, because the check holds the block's straps, rails
+and vias. Any other segment that finds no supply shape fails the check. The currents are
+scaled by 1.25 and compared with 70% of the layer's ``DCCURRENTDENSITY``. The tap
+currents, the sum of the segments that cross each tap's edge, are written to
+``build/checks/ir/taps.rst`` for the hand-off, unscaled. Alternating current is not
+judged.
 
 Scan flush
 ~~~~~~~~~~

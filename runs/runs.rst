@@ -54,3 +54,12 @@ macros, in um2.
      - 0 after detailed routing
      - not run
      - 959,657
+   * - signoff-2
+     - d82cefa
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.515
+     - 0
+     - +0.123
+     - 0 after detailed routing
+     - 0
+     - 960,674
