@@ -271,24 +271,9 @@ module ical_tb;
   endfunction
 
   function automatic bit farrow_saturates(longint window [BRANCH_TAPS], logic [15:0] skew);
-    longint c1;
-    longint c2;
-    longint u;
-    longint p;
-    longint y;
-    c1 = 0;
-    c2 = 0;
-    for (int i = 0; i < BRANCH_TAPS; i++) begin
-      c1 += tap_h1(i - WINDOW_BEHIND) * window[i];
-      c2 += tap_h2(i - WINDOW_BEHIND) * window[i];
-    end
-    c1 = (c1 + 2048) >>> 12;
-    c2 = (c2 + 2048) >>> 12;
-    u = longint'($signed(skew));
-    p = c1 + ((u * c2 + 16384) >>> 15);
-    y = window[WINDOW_BEHIND] + ((u * p + 16384) >>> 15);
-    y = (y + 1) >>> 1;
-    return (y > 8191) || (y < -8192);
+    longint value;
+    value = farrow_unsaturated(window, skew);
+    return (value > 8191) || (value < -8192);
   endfunction
 
   function automatic void check_output(longint n);

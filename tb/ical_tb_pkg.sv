@@ -105,8 +105,9 @@ package ical_tb_pkg;
     return value[13:0];
   endfunction
 
-  // s holds the window from j = -WINDOW_BEHIND at index 0
-  function automatic logic [13:0] farrow(longint s [BRANCH_TAPS], logic [15:0] skew);
+  // s holds the window from j = -WINDOW_BEHIND at index 0; the result is in half LSBs,
+  // before saturation
+  function automatic longint farrow_unsaturated(longint s [BRANCH_TAPS], logic [15:0] skew);
     longint c1;
     longint c2;
     longint u;
@@ -123,7 +124,11 @@ package ical_tb_pkg;
     u = longint'($signed(skew));
     p = c1 + ((u * c2 + 16384) >>> 15);
     y = s[WINDOW_BEHIND] + ((u * p + 16384) >>> 15);
-    return saturate14((y + 1) >>> 1);
+    return (y + 1) >>> 1;
+  endfunction
+
+  function automatic logic [13:0] farrow(longint s [BRANCH_TAPS], logic [15:0] skew);
+    return saturate14(farrow_unsaturated(s, skew));
   endfunction
 
   // blend
