@@ -20,7 +20,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         clock_trunk cts hold route route_repair finish gds picture handoff \
-        early check_floorplan eqcheck ci clean bench model function \
+        early check_floorplan equivalence ci clean bench model function \
         check_clock_tree check_grid_current check_scan_flush check_reset own_checks signoff FORCE
 
 all: placed
@@ -116,13 +116,13 @@ early: $(BUILD)/7_scan_chains.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_scan_chains.def
 
 # the stitched netlist of global placement against the RTL, in functional mode
-eqcheck: $(BUILD)/7_scan_chains.odb
+equivalence: $(BUILD)/7_scan_chains.odb
 	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/7_scan_chains.v $(BUILD)/synth/stages \
-	  $(BUILD)/eqcheck $(RTL_FILES) 2>&1 | tee $(LOGS)/eqcheck.log
+	  $(BUILD)/equivalence $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 
 # what CI runs: model checks, the function checks of sign-off, then the flow
 # through global placement with its own checks
-ci: model function scan_chains check_floorplan eqcheck early
+ci: model function scan_chains check_floorplan equivalence early
 
 # reference model and its checks; the generated cases must match the committed ones
 model:

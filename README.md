@@ -14,6 +14,8 @@ SIGNOFF PASS on the layout that the flow builds at commit d82cefa, and the proje
 checks pass on it. The release itself, `make signoff` from a clean checkout, is recorded in
 `runs/` once it has run; see "Open items".
 
+The RTL is frozen at commit 91dab21 (the plan, "RTL freeze").
+
 ## Targets and results
 
 Figures come from sign-off run 2 and the project's checks on the same layout, unless the last
