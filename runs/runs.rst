@@ -63,3 +63,12 @@ macros, in um2.
      - 0 after detailed routing
      - 0
      - 960,674
+   * - signoff-3
+     - 579bed1
+     - make signoff from a clean checkout, SIGNOFF PASS, own checks pass
+     - +0.515
+     - 0
+     - +0.123
+     - 0 after detailed routing
+     - 0
+     - 960,674

@@ -9,16 +9,15 @@ flat block in IHP SG13G2 with twelve SRAM macros, 2,180.64 x 1,364.58 um.
 
 ![layout](runs/ical_top.png)
 
-**Status: signed off on one whole sign-off run.** Sign-off run 2 (`runs/signoff-2.rst`) ended
-SIGNOFF PASS on the layout that the flow builds at commit d82cefa, and the project's own
-checks pass on it. The release itself, `make signoff` from a clean checkout, is recorded in
-`runs/` once it has run; see "Open items".
+**Status: signed off.** `make signoff` from a clean checkout of commit 579bed1 gave SIGNOFF
+PASS, and the project's own checks passed on the same layout (`runs/signoff-3.rst`). The
+weak points that remain are listed under "Open items".
 
 The RTL is frozen at commit 91dab21 (the plan, "RTL freeze").
 
 ## Targets and results
 
-Figures come from sign-off run 2 and the project's checks on the same layout, unless the last
+Figures come from sign-off run 3 and the project's checks on the same layout, unless the last
 column names another source.
 
 | Target | Limit | Result | Source |
@@ -26,18 +25,18 @@ column names another source.
 | throughput | 4 samples per cycle, 470 MS/s | 4.0, 470 MS/s | testbench, sustained workload run |
 | latency, ADC input to downstream register | at most 13 cycles | 13 | testbench, every run |
 | estimate, last capture write to fold | under 3,500 cycles | 2,228 | testbench |
-| setup slack, slow corner, 250 ps uncertainty, 5% OCV | at least 0 | +0.515 ns | sign-off run 2 |
-| hold slack, slow and fast corners, 50 ps | at least 0 | +0.373 ns slow, +0.123 ns fast | sign-off run 2 |
+| setup slack, slow corner, 250 ps uncertainty, 5% OCV | at least 0 | +0.515 ns | sign-off run 3 |
+| hold slack, slow and fast corners, 50 ps | at least 0 | +0.373 ns slow, +0.123 ns fast | sign-off run 3 |
 | sample clock insertion delay, all sinks | at most 3.0 ns | 2.765 ns slow, 1.262 ns fast | project clock-tree check |
 | sample clock skew, all sinks | at most 0.6 ns | 0.364 ns slow, 0.214 ns fast | project clock-tree check |
-| static IR drop at the peak workload | at most 1.6% per rail | VDD 0.35%, VSS 1.53% | sign-off run 2 |
+| static IR drop at the peak workload | at most 1.6% per rail | VDD 0.35%, VSS 1.53% | sign-off run 3 |
 | DC current density at 1.25 x peak power | below 70% of the LEF limit | 49% (Metal1 rail) | project current-density check |
-| peak-workload power | about 60 mW planned | 38.8 mW | sign-off run 2 |
+| peak-workload power | about 60 mW planned | 38.8 mW | sign-off run 3 |
 | starting utilization | 52% | 52.7% | CI floorplan check |
 | size | about 31,000 cells | 49,407 | synthesis; see the plan, "Size and branch filter length" |
-| line and branch coverage | 90% | 98.3%, 96.8% | sign-off run 2 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off run 2 |
-| DRC, LVS | no marker | clean, clean | sign-off run 2 |
+| line and branch coverage | 90% | 98.3%, 96.8% | sign-off run 3 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off run 3 |
+| DRC, LVS | no marker | clean, clean | sign-off run 3 |
 | scan chains | eight adc_clk chains within 10%, chain 8 no longer | 789 to 790, and 338 | project scan-flush simulation |
 
 ## Repository
