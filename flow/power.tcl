@@ -67,6 +67,34 @@ for {set x [expr {$core_x0 + $core_strap_offset}]; set k 0} {$x < $core_x1 - $co
   }
 }
 
+# strap width against the current at 1.25 times the planned peak, shared by
+# the rail's straps; the worst strap is taken to carry twice its share
+proc dc_limit {layer} {
+  global tech_lef
+  set handle [open $tech_lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp "LAYER $layer\\s.*?DCCURRENTDENSITY AVERAGE (\[0-9.\]+) ;" $text -> limit]} {
+    flow_fail "no DC current density for $layer"
+  }
+  return $limit
+}
+set rail_current [expr {$peak_power_mw / $supply_volts * $power_scale}]
+foreach net {VDD VSS} {
+  set count 0
+  foreach {strap_net x} $straps {
+    if {$strap_net eq $net} {
+      incr count
+    }
+  }
+  set strap_current [expr {2 * $rail_current / $count}]
+  set least_width [expr {$strap_current / ($current_share * [dc_limit TopMetal1])}]
+  puts [format "power: %s has %d straps, %.2f mA at most in each, least width %.2f um" $net $count $strap_current $least_width]
+  if {$least_width > $core_strap_width} {
+    flow_fail "$net straps of $core_strap_width um carry under [format %.2f $strap_current] mA"
+  }
+}
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 foreach {net x} $straps {

@@ -3,17 +3,6 @@
 # block's only supply pins, each on a strap of its own rail
 
 # sizing at the planned peak power
-proc dc_limit {layer} {
-  global tech_lef
-  set handle [open $tech_lef]
-  set text [read $handle]
-  close $handle
-  if {![regexp "LAYER $layer\\s.*?DCCURRENTDENSITY AVERAGE (\[0-9.\]+) ;" $text -> limit]} {
-    flow_fail "no DC current density for $layer"
-  }
-  return $limit
-}
-set rail_current [expr {$peak_power_mw / $supply_volts * $power_scale}]
 set taps_per_rail [expr {[llength $north_taps] + [llength $south_taps]}]
 set tap_current [expr {$rail_current / $taps_per_rail}]
 set least_cuts [expr {int(ceil($tap_current / ($current_share * [dc_limit TopVia1])))}]
