@@ -3,9 +3,15 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN := ical_top
-BUILD := build/$(DESIGN)
+
+# a layout variant of the same netlist, such as VARIANT=compact; none gives release 1.0
+VARIANT ?=
+LAYOUT := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
+SIGNOFF_NAME := $(DESIGN)$(if $(VARIANT),-$(VARIANT))
+BUILD := build/$(LAYOUT)
 HASHES := $(BUILD)/hash
 LOGS := $(BUILD)/logs
+export FLOW_VARIANT := $(VARIANT)
 
 # each run of the flow uses four threads
 export FLOW_THREADS := 4
@@ -27,24 +33,35 @@ all: placed
 
 # a stamp that moves only when its file's content changes, so a stage runs
 # again only when one of its inputs really differs
-$(HASHES)/%.sha256: % FORCE
+define stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(HASHES)/%.sha256: % FORCE
+	$(stamp)
+
+# the stamps of synthesis, which every variant shares
+ifneq ($(VARIANT),)
+build/$(DESIGN)/hash/%.sha256: % FORCE
+	$(stamp)
+endif
 
 hashed = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl $(if $(VARIANT),flow/variant_$(VARIANT).tcl) flow/load.tcl flow/checks.tcl $(FLOW_SDC)
 
-# synthesis
-NETLIST := $(BUILD)/synth/$(DESIGN).v
+# synthesis, one netlist for every layout variant
+SYNTH := build/$(DESIGN)/synth
+NETLIST := $(SYNTH)/$(DESIGN).v
 export FLOW_NETLIST := $(NETLIST)
 
-$(NETLIST): $(call hashed,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+$(NETLIST): $(addprefix build/$(DESIGN)/hash/,$(addsuffix .sha256,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
-	@mkdir -p $(LOGS) $(BUILD)/synth
-	$(SYNTHESIZE) $(DESIGN) $(BUILD)/synth $(FLOW_SDC) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log
-	$(SYNTHESIZE_UNITS) $(DESIGN) $(BUILD)/synth/units.txt $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/1_units.log 2>&1
+	@mkdir -p $(LOGS) $(SYNTH)
+	$(SYNTHESIZE) $(DESIGN) $(SYNTH) $(FLOW_SDC) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log
+	$(SYNTHESIZE_UNITS) $(DESIGN) $(SYNTH)/units.txt $(FLOW_SDC) $(RTL_FILES) > $(LOGS)/1_units.log 2>&1
 
 synth: $(NETLIST)
 
@@ -119,11 +136,11 @@ check_floorplan: $(BUILD)/7_scan_chains.odb
 
 # constraints and taps of the placed design, before routing
 early: $(BUILD)/7_scan_chains.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_scan_chains.def
+	signoff run signoff/$(LAYOUT).toml --early $(BUILD)/7_scan_chains.def
 
 # the stitched netlist of global placement against the RTL, in functional mode
 equivalence: $(BUILD)/7_scan_chains.odb
-	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/7_scan_chains.v $(BUILD)/synth/stages \
+	$(EQUIVALENCE_CHECK) $(DESIGN) $(BUILD)/7_scan_chains.v $(SYNTH)/stages \
 	  $(BUILD)/equivalence $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 
 # what CI runs: model checks, the function checks of sign-off, then the flow
@@ -149,7 +166,7 @@ bench:
 # constraints and the current through each supply tap. Parasitics and currents come from the
 # sign-off run of the same layout, so the views are written after that run.
 HANDOFF := $(BUILD)/handoff
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 ROUTED := $(BUILD)/14_route_repair.odb
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODELS := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
@@ -212,7 +229,7 @@ own_checks: check_clock_tree check_grid_current check_scan_flush check_reset che
 # the whole sign-off run on the routed block, then the hand-off views from that run and the
 # project's own checks, which read the same run
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j 12
+	signoff run signoff/$(LAYOUT).toml -j 12
 	$(MAKE) handoff own_checks
 
 clean:

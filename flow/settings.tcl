@@ -150,3 +150,8 @@ set extracted_rounds 2
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
+
+# a layout variant of the same netlist overrides some of the above
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/variant_$::env(FLOW_VARIANT).tcl
+}

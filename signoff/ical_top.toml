@@ -1,128 +1,6 @@
-include = "signoff/ical_top.limits.toml"
-design = "design.json"
+include = ["signoff/ical_top.limits.toml", "signoff/ical_top.common.toml"]
 
-# the flow's build folder; another layout is judged with -D build=FOLDER
+# release 1.0's layout; another layout is judged with -D build=FOLDER
 [vars]
 build = "build/ical_top"
-
-[files]
-synth = "$build/synth/ical_top.v"
-def = "$build/final/ical_top.def"
-gds = "$build/final/ical_top.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ical_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ical_top_shift.sdc"]
-
-# scan chains are stitched in the layout; the RTL has the ports, outputs tied low
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by placement, so scan_in and scan_out connect only in the layout"
-
-# reserved header bits
-[[allow]]
-what = "unread_input"
-names = ["seq_cmd_data[24]", "seq_cmd_data[25]"]
-reason = "bits 25 and 24 of a command word are reserved and ignored by the packet decoder"
-
-# resets: each pin is released through its own domain's synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["adc_rst_n"]
-to = ["u_adc_reset.stage1_q", "u_adc_reset.stage2_q"]
-modes = ["func"]
-reason = "asynchronous reset pin of the adc_clk domain, asserted at once and released after two adc_clk edges"
-
-[[crossing]]
-scheme = "reset"
-from = ["seq_rst_n"]
-to = ["u_seq_reset.stage1_q", "u_seq_reset.stage2_q"]
-modes = ["func"]
-reason = "asynchronous reset pin of the seq_clk domain, asserted at once and released after two seq_clk edges"
-
-# each domain learns of the other's reset through a synchronizer and clears its side of the link
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_seq_reset.stage2_q", "u_link.u_seq_running_sync.stage2_q"]
-reason = "reset state of the other domain, used as a synchronous clear of the link in the running domain"
-
-# FIFO pointers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.cmd_rptr_q", "u_link.cmd_wptr_q", "u_link.rsp_rptr_q", "u_link.rsp_wptr_q"]
-reason = "Gray-coded FIFO pointers, one bit changes per write or read"
-
-# FIFO words are written in the source domain and read behind the synchronized pointers
-[[crossing]]
-scheme = "qualified"
-from = ["u_link.cmd_word_*", "u_link.rsp_word_*"]
-reason = "FIFO storage is read only at addresses that the synchronized write pointer shows as written"
-
-# the project's own checks, each seen to fail on a damaged copy of what it reads
-[[fault]]
-name = "clock_tree_small_trunk_buffers"
-build = "python3 tests/faults/clock_tree_small_trunk_buffer.py build/ical_top/final/ical_top.v"
-command = "scripts/check_clock_tree.sh build/ical_top/final/ical_top.v build/ical_top/handoff/ical_top_slow_1p08V_125C.spef build/ical_top/handoff/ical_top_fast_1p32V_m40C.spef"
-says = "adc_clk: insertion"
-release = true
-needs = ["build/ical_top/final/ical_top.v", "build/ical_top/handoff/ical_top_slow_1p08V_125C.spef", "build/ical_top/handoff/ical_top_fast_1p32V_m40C.spef"]
-
-[[fault]]
-name = "grid_current_cut_strap"
-build = "python3 tests/faults/grid_current_cut_strap.py build/ical_top/final/ical_top.def"
-command = "python3 scripts/check_grid_current.py --ir build/ical_top/grid --def build/ical_top/final/ical_top.def"
-says = "segments not found in"
-release = true
-needs = ["build/ical_top/final/ical_top.def", "build/ical_top/grid/VDD.current.csv", "build/ical_top/grid/VSS.current.csv"]
-
-[[fault]]
-name = "scan_flush_broken_link"
-build = "python3 tests/faults/scan_flush_broken_link.py build/ical_top/final/ical_top.v"
-command = "scripts/check_scan_flush.sh build/ical_top/final/ical_top.v"
-says = "never repeats scan_in"
-release = true
-needs = ["build/ical_top/final/ical_top.v"]
-
-[[fault]]
-name = "sram_enabled_in_shift"
-build = "python3 tests/faults/sram_enabled_in_shift.py build/ical_top/final/ical_top.v"
-command = "scripts/check_scan_flush.sh build/ical_top/final/ical_top.v"
-says = "enabled during shift"
-release = true
-needs = ["build/ical_top/final/ical_top.v"]
-
-[[fault]]
-name = "reset_tied_off"
-build = "python3 tests/faults/reset_tied_off.py build/ical_top/final/ical_top.v"
-command = "tools/reset_sim.sh build/ical_top/final/ical_top.v"
-says = "reads of unknown outputs after reset"
-release = true
-needs = ["build/ical_top/final/ical_top.v"]
-
-[[fault]]
-name = "moved_abstract_pin"
-build = "python3 tests/faults/moved_pin.py"
-command = "make check_views"
-says = "FAIL  pins: adc_chirp on the west Metal3"
-release = true
-needs = ["build/ical_top/handoff/ical_top.v", "build/ical_top/handoff/ical_top_slow_1p08V_125C.spef", "build/ical_top/handoff/ical_top_fast_1p32V_m40C.spef", "build/ical_top/final/ical_top.def"]
-
-[[fault]]
-name = "scaled_model_arc"
-build = "python3 tests/faults/scaled_arc.py"
-command = "make check_views"
-says = "FAIL  slow: clock-to-output of cor_valid"
-release = true
-needs = ["build/ical_top/handoff/ical_top.v", "build/ical_top/handoff/ical_top_slow_1p08V_125C.spef", "build/ical_top/handoff/ical_top_fast_1p32V_m40C.spef", "build/ical_top/final/ical_top.def"]
+variant = ""
