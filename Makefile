@@ -170,7 +170,10 @@ SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 ROUTED := $(BUILD)/14_route_repair.odb
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODELS := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDCS := $(HANDOFF)/$(notdir $(FLOW_SDC)) $(HANDOFF)/$(notdir $(SDC_SHIFT))
 HANDOFF_ENV := HANDOFF_ROUTED=$(ROUTED) HANDOFF_PARASITICS=$(SIGNOFF_DIR)/parasitics HANDOFF_DIR=$(HANDOFF)
+# check_views compares the views with this run
+export HANDOFF_SIGNOFF := $(SIGNOFF_DIR)
 
 $(SIGNOFF_DIR)/report.json:
 	@echo "no sign-off run in $(SIGNOFF_DIR): the views need one, run make signoff"; exit 1
@@ -189,6 +192,13 @@ $(HANDOFF_MODELS) &: $(call hashed,$(ROUTED) flow/handoff.tcl $(FLOW_COMMON)) $(
 	$(HANDOFF_ENV) HANDOFF_CORNER=slow $(PLACE_AND_ROUTE) flow/handoff.tcl 2>&1 | tee $(LOGS)/17_handoff_slow.log
 	$(HANDOFF_ENV) HANDOFF_CORNER=fast $(PLACE_AND_ROUTE) flow/handoff.tcl 2>&1 | tee $(LOGS)/17_handoff_fast.log
 
+# constraints for the chip, with the port delays against named register clock pins, one
+# session a mode
+$(HANDOFF_SDCS) &: $(call hashed,$(ROUTED) flow/handoff_sdc.tcl $(SDC_SHIFT) $(FLOW_COMMON)) $(HANDOFF)/$(DESIGN).gds.sha256
+	@mkdir -p $(LOGS)
+	$(HANDOFF_ENV) HANDOFF_CONSTRAINTS=$(FLOW_SDC) $(PLACE_AND_ROUTE) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/17_handoff_func_sdc.log
+	$(HANDOFF_ENV) HANDOFF_CONSTRAINTS=$(SDC_SHIFT) $(PLACE_AND_ROUTE) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/17_handoff_shift_sdc.log
+
 # the grid analysis of the same run, kept beside the layout for the current-density check
 GRID := $(BUILD)/grid
 $(GRID)/VDD.current.csv $(GRID)/VSS.current.csv &: $(HANDOFF)/$(DESIGN).gds.sha256
@@ -199,10 +209,9 @@ $(HANDOFF)/$(DESIGN)_taps.csv: $(GRID)/VDD.current.csv $(GRID)/VSS.current.csv s
 	@mkdir -p $(LOGS)
 	python3 scripts/check_grid_current.py --ir $(GRID) --def $(FINAL).def --csv $@ 2>&1 | tee $(LOGS)/17_handoff_taps.log
 
-handoff: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN)_taps.csv
+handoff: $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF)/$(DESIGN)_taps.csv
 	cp $(FINAL).gds $(FINAL).v $(HANDOFF)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_DIR)/parasitics/$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).spef;)
-	cp $(FLOW_SDC) $(SDC_SHIFT) $(HANDOFF)/
 	rm -f $(HANDOFF)/$(DESIGN).spef
 
 # the project's own checks of the final layout, beside the sign-off run
@@ -222,7 +231,7 @@ check_reset: $(FINAL).def
 check_views:
 	@mkdir -p $(LOGS)
 	python3 scripts/check_views.py --handoff $(HANDOFF) --def $(FINAL).def --work $(BUILD)/views \
-	  --tool "$(PLACE_AND_ROUTE)" 2>&1 | tee $(LOGS)/check_views.log
+	  --tool "$(PLACE_AND_ROUTE)" --timer "$(OPENROAD) -no_splash -exit" 2>&1 | tee $(LOGS)/check_views.log
 
 own_checks: check_clock_tree check_grid_current check_scan_flush check_reset check_views
 

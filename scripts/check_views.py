@@ -13,11 +13,18 @@ parser.add_argument("--interface", default="doc/interface.rst")
 parser.add_argument("--work", default="build/ical_top/views")
 parser.add_argument("--tool", default="openroad -exit")
 parser.add_argument("--corners", default="slow:slow_1p08V_125C,fast:fast_1p32V_m40C")
+parser.add_argument("--signoff", default=os.environ.get("HANDOFF_SIGNOFF", ""))
+parser.add_argument("--timer", default=os.environ.get("HANDOFF_TIMER", ""))
+parser.add_argument("--modes", default="func,shift")
 args = parser.parse_args()
 
 DESIGN = "ical_top"
 TOLERANCE = 0.02
 FLOOR_NS = 0.010
+# One reference pin serves every corner, while sign-off takes each corner's mean arrival,
+# so port slacks can move by the pin's distance from that mean (a few ps). The views'
+# own 10 ps bar applies.
+SLACK_TOLERANCE_PS = 1000 * FLOOR_NS
 
 TAP_LAYER = "TopMetal1"
 TAP_SIZE = (20.0, 8.0)
@@ -211,6 +218,11 @@ item("obstructions: none over a pin" + (f" ({', '.join(sorted(set(covered))[:6])
 os.makedirs(args.work, exist_ok=True)
 sdc_text = read(os.path.join(args.handoff, f"{DESIGN}_func.sdc"))
 sdc_text = re.sub(r"(\bset_driving_cell\b[^\n]*)\[all_inputs\]", r"\1[all_inputs -no_clocks]", sdc_text)
+# The model has no register pins, and these sessions set every port delay to zero anyway.
+# The reference pins are dropped, since the timer can crash once a delay that had one is replaced.
+sdc_text = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", sdc_text)
+if "-reference_pin" in sdc_text:
+    stop("a reference pin in the functional constraints is not written as -reference_pin [get_pins {PIN}]")
 if any(re.match(r"\s*set_driving_cell\b", line) and "-no_clocks" not in line for line in sdc_text.splitlines()):
     stop("a driving cell in the functional constraints reaches the clock ports")
 sdc = os.path.join(args.work, f"{DESIGN}_func.sdc")
@@ -234,26 +246,31 @@ def tcl(value):
     return "{" + value + "}"
 
 
-def measure(side, corner, corner_name):
-    session = os.path.join(args.work, f"{side}_{corner}.tcl")
-    with open(session, "w") as stream:
-        stream.write(f"set side {side}\nset corner {corner}\nset sdc {tcl(sdc)}\n")
-        stream.write(f"set netlist {tcl(netlist)}\n")
-        stream.write(f"set spef {tcl(os.path.join(args.handoff, f'{DESIGN}_{corner_name}.spef'))}\n")
-        stream.write(f"set model {tcl(os.path.join(args.handoff, f'{DESIGN}_{corner_name}.lib'))}\n")
-        stream.write(f"set lef {tcl(lef_path)}\nset wrapper {tcl(wrapper)}\nset wrapper_top {wrapper_top}\n")
-        stream.write(f"set ports {{{port_list}}}\n")
-    for path in (os.path.join(args.handoff, f"{DESIGN}_{corner_name}.spef"), os.path.join(args.handoff, f"{DESIGN}_{corner_name}.lib")):
-        if not os.path.isfile(path):
-            stop(f"no file {path}")
-    log = os.path.join(args.work, f"{side}_{corner}.log")
+def session(name, settings, tool=None):
+    path = os.path.join(args.work, f"{name}.tcl")
+    with open(path, "w") as stream:
+        stream.write("".join(f"set {key} {value}\n" for key, value in settings.items()))
+    log = os.path.join(args.work, f"{name}.log")
     try:
-        run = subprocess.run(shlex.split(args.tool) + ["scripts/check_views.tcl"], env=dict(os.environ, VIEWS_SESSION=session),
+        run = subprocess.run(shlex.split(tool or args.tool) + ["scripts/check_views.tcl"], env=dict(os.environ, VIEWS_SESSION=path),
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=3600)
     except (OSError, subprocess.TimeoutExpired) as error:
-        stop(f"{corner} {side}: {error}")
+        stop(f"{name}: {error}")
     with open(log, "w") as stream:
         stream.write(run.stdout)
+    return run, log
+
+
+def measure(side, corner, corner_name):
+    spef = os.path.join(args.handoff, f"{DESIGN}_{corner_name}.spef")
+    model = os.path.join(args.handoff, f"{DESIGN}_{corner_name}.lib")
+    for path in (spef, model):
+        if not os.path.isfile(path):
+            stop(f"no file {path}")
+    run, log = session(f"{side}_{corner}", {
+        "side": side, "corner": corner, "sdc": tcl(sdc), "netlist": tcl(netlist), "spef": tcl(spef),
+        "model": tcl(model), "lef": tcl(lef_path), "wrapper": tcl(wrapper), "wrapper_top": wrapper_top,
+        "ports": tcl(port_list)})
     values = {}
     for line in run.stdout.splitlines():
         words = line.split()
@@ -297,6 +314,157 @@ for pair in args.corners.split(","):
         unused = f", no path from {', '.join(pathless)} in either" if pathless else ""
         item(f"{corner}: {kind} of {group['label']}, block {block_worst:.3f} ns, model {model_worst:.3f} ns, "
              f"largest gap {1000 * (theirs - ours):+.1f} ps at {port}{unused}", excess <= 1.0)
+
+# hand-off constraints, loaded without the sign-off helper and timed against sign-off's own run
+HELPERS = ("at_mean_arrival", "mean_clock_arrival")
+DELAY = re.compile(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\]((?: -(?:rise|fall|min|max|add_delay))*)"
+                   r"(?: -reference_pin \[get_pins \{([^}]*)\}\])? \[get_ports \{([^}]*)\}\]$")
+
+
+def delays(path):
+    found = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not re.match(r"\s*set_(input|output)_delay\b", line):
+            continue
+        match = DELAY.match(line)
+        if not match:
+            stop(f"unparsed line {number} of {path}: {line}")
+        direction, value, clock, flags, reference, port = match.groups()
+        flags = flags.split()
+        for edge in [edge for edge in ("rise", "fall") if f"-{edge}" in flags] or ["rise", "fall"]:
+            for side in [side for side in ("min", "max") if f"-{side}" in flags] or ["min", "max"]:
+                key = (port, direction, clock, edge, side)
+                if key in found:
+                    stop(f"two delays for {' '.join(key)} in {path}")
+                found[key] = (float(value), reference)
+    return found
+
+
+def reported(path):
+    lines = [line.split("\t") for line in read(path).splitlines()]
+    if ["end"] not in lines:
+        stop(f"{path} is cut short")
+    slacks = {}
+    for words in lines:
+        if words[0] != "slack":
+            continue
+        if len(words) < 7:
+            stop(f"unparsed line of {path}: {' '.join(words)}")
+        side, role, value, end, start = words[1], words[2], float(words[4]), words[5], words[6]
+        if role in ("output setup", "output hold") and netlist_ports.get(end) == "out":
+            port, ends = end, None
+        elif role in ("setup", "hold") and netlist_ports.get(start) == "in":
+            port, ends = start, end
+        else:
+            continue
+        entry = slacks.setdefault((port, side), {"slack": value, "ends": []})
+        entry["slack"] = min(entry["slack"], value)
+        if ends:
+            entry["ends"].append(ends)
+    return slacks
+
+
+if not args.signoff:
+    stop("no sign-off run to compare the constraints with: give --signoff or HANDOFF_SIGNOFF")
+if not args.timer:
+    stop("no timer to compare the port slacks with sign-off's: give --timer or HANDOFF_TIMER")
+spec_clocks = {port: group["clock"] for group in groups if group["clock"] for port in group["ports"]}
+
+
+def load(tool, label, mode, path, corner, corner_name, references, slacks):
+    name = os.path.basename(path)
+    timing = os.path.join(args.signoff, "timing", mode, corner_name)
+    theirs = delays(os.path.join(timing, "effective.sdc"))
+    spef = os.path.join(args.handoff, f"{DESIGN}_{corner_name}.spef")
+    if not os.path.isfile(spef):
+        stop(f"no file {spef}")
+    written = os.path.join(args.work, f"{label}_{mode}_{corner}.sdc")
+    if os.path.exists(written):
+        os.remove(written)
+    checks = " ".join(f"{tcl(port)} {side} {tcl(' '.join(tcl(end) for end in sorted(set(entry['ends']))))}"
+                      for (port, side), entry in sorted(slacks.items()))
+    run, log = session(f"{label}_{mode}_{corner}", {
+        "side": "constraints", "corner": corner, "sdc": tcl(path), "netlist": tcl(netlist), "spef": tcl(spef),
+        "written": tcl(written), "references": tcl(" ".join(tcl(pin) for pin in references)), "checks": tcl(checks)}, tool)
+    faults = [line[6:] for line in run.stdout.splitlines() if re.match(r"VIEWS (sourced|helper|unread) ", line)]
+    if run.returncode != 0 or faults or "VIEWS end" not in run.stdout:
+        item(f"constraints: {name} does not load in the {label} at {corner} without the sign-off helper "
+             f"({'; '.join(faults[:3]) or 'the session failed'}, see {log})", False)
+        return None
+    item(f"constraints: {name} loads in the {label} at {corner} without the sign-off helper", True)
+
+    # delays as the session holds them, against sign-off's
+    ours = delays(written)
+    wrong = [f"{' '.join(key)} {ours.get(key, ('none',))[0]}, sign-off {theirs.get(key, ('none',))[0]}"
+             for key in sorted(set(ours) | set(theirs))
+             if key not in ours or key not in theirs or abs(ours[key][0] - theirs[key][0]) > 1e-6]
+    loose = sorted({key[0] for key, (value, reference) in ours.items() if not reference})
+    clocked = {(key[0], key[2]) for key in ours}
+    bare = sorted(port for port, clock in spec_clocks.items() if (port, clock) not in clocked)
+    ports = sorted({key[0] for key in theirs})
+    item(f"constraints: {name} gives the {len(ports)} ports that sign-off timed at {corner} their delays exactly, "
+         f"each with a reference pin" + (f" ({'; '.join(wrong[:4] + [f'no reference pin at {port}' for port in loose[:4]])})"
+                                         if wrong or loose else ""), bool(ports) and not wrong and not loose)
+    item(f"constraints: {name} gives every port with a clock in the specification a delay on it"
+         + (f" (not {', '.join(bare[:6])})" if bare else ""), not bare)
+    pins = {}
+    for line in run.stdout.splitlines():
+        match = re.match(r"VIEWS reference (\S+) (\S+)(.*)$", line)
+        if match:
+            pins[match.group(1)] = (match.group(2), match.group(3).split())
+    used = sorted({(key[2], reference) for key, (value, reference) in ours.items() if reference})
+    odd = [f"{pin} of {clock}" for clock, pin in used if pins.get(pin, ("0", []))[0] != "1" or clock not in pins[pin][1]]
+    item(f"constraints: {name} refers {', '.join(f'{clock} to {pin}' for clock, pin in used)}, register clock pins of "
+         f"those clocks" + (f" (not {'; '.join(odd)})" if odd else ""), bool(used) and not odd)
+    return run.stdout
+
+
+for mode in args.modes.split(","):
+    name = f"{DESIGN}_{mode}.sdc"
+    path = os.path.join(args.handoff, name)
+    text = read(path)
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        if re.search(r"(?:^|[;\[{])\s*(?:source|include|read_sdc|load|package\s+require)\b", line):
+            found.append(f"line {number} reads a file: {line.strip()}")
+        elif re.search(rf"\b(?:{'|'.join(HELPERS)})\b|/opt/signoff", line):
+            found.append(f"line {number} calls the sign-off helper: {line.strip()}")
+    item(f"constraints: {name} reads no other file and calls no helper" + (f" ({'; '.join(found[:3])})" if found else ""),
+         not found)
+    references = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)))
+
+    # The router reads an output delay's reference pin as a capture clock path (early for setup, with
+    # reconvergence credit) and sign-off's timer as its late arrival, so slacks are compared in the latter.
+    first, first_name = args.corners.split(",")[0].split(":")
+    load(None, "router", mode, path, first, first_name, references, {})
+    for pair in args.corners.split(","):
+        corner, corner_name = pair.split(":")
+        slacks = reported(os.path.join(args.signoff, "timing", mode, corner_name, "sta.tsv"))
+        output = load(args.timer, "timer", mode, path, corner, corner_name, references, slacks)
+        if output is None:
+            continue
+
+        # port slacks against those that sign-off reported
+        values = {}
+        for line in output.splitlines():
+            match = re.match(r"VIEWS slack (min|max) (\S+) (\S+)$", line)
+            if match:
+                try:
+                    values[(match.group(2), match.group(1))] = float(match.group(3))
+                except ValueError:
+                    values[(match.group(2), match.group(1))] = match.group(3)
+        unread = [f"{port} {side} {values.get((port, side))}" for port, side in slacks
+                  if not isinstance(values.get((port, side)), float)]
+        gaps = sorted((abs(values[key] - entry["slack"]) * 1000, key, values[key] - entry["slack"])
+                      for key, entry in slacks.items() if isinstance(values.get(key), float))
+        if unread or not gaps:
+            item(f"timing: {mode} at {corner}, port slacks not measured ({', '.join(unread[:4]) or 'sign-off reported none'})", False)
+            continue
+        size, (port, side), gap = gaps[-1]
+        item(f"timing: {mode} at {corner}, {len(gaps)} port slacks within {SLACK_TOLERANCE_PS:.1f} ps of sign-off's, "
+             f"largest gap {1000 * gap:+.2f} ps at {port} ({'setup' if side == 'max' else 'hold'})", size <= SLACK_TOLERANCE_PS)
 
 print(f"views: {'FAIL' if failures else 'PASS'}")
 sys.exit(1 if failures else 0)

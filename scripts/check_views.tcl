@@ -1,9 +1,69 @@
 # setup time or clock-to-output of each timed port at one corner, from the routed block with
-# its parasitics or from its timing model in a wrapper
+# its parasitics or from its timing model in a wrapper; or the port delays and slacks of the
+# routed block under one hand-off constraint file
 source flow/load.tcl
 source $::env(VIEWS_SESSION)
 
 read_libraries [list $corner]
+
+# the hand-off constraints of one mode as a chip team loads them, without the sign-off helper
+if {$side eq "constraints"} {
+  foreach helper {at_mean_arrival mean_clock_arrival} {
+    if {[info commands $helper] ne ""} {
+      puts "VIEWS helper $helper"
+      exit 1
+    }
+  }
+  read_verilog $netlist
+  link_design $design_top
+  read_spef -corner $corner $spef
+  # The timer's with_output_to_variable runs its body in a frame of its own and hides an error,
+  # so the outcome is kept in global variables.
+  trace add execution source enter {apply {{call operation} {puts "VIEWS sourced [lindex $call end]"}}}
+  with_output_to_variable messages { set ::failed [catch {read_sdc $::sdc} ::outcome] }
+  trace remove execution source enter {apply {{call operation} {puts "VIEWS sourced [lindex $call end]"}}}
+  puts -nonewline $messages
+  if {![info exists failed] || $failed} {
+    puts "VIEWS unread [string map {\n { }} [expr {[info exists outcome] ? $outcome : "read_sdc did not run"}]]"
+    exit 1
+  }
+  foreach line [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $messages] {
+    puts "VIEWS unread $line"
+  }
+  foreach helper {at_mean_arrival mean_clock_arrival} {
+    if {[info commands $helper] ne ""} {
+      puts "VIEWS helper $helper"
+    }
+  }
+  write_sdc -digits 6 $written
+  set_propagated_clock [all_clocks]
+  foreach pin $references {
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+      puts "VIEWS reference $pin none"
+      continue
+    }
+    puts "VIEWS reference $pin [get_property $found is_register_clock] [lmap clock [get_property $found clocks] {get_name $clock}]"
+  }
+
+  # worst slack of each port where sign-off ends its paths
+  foreach {port side ends} $checks {
+    set through [list -to [get_ports $port]]
+    if {[llength $ends]} {
+      set through [list -from [get_ports $port] -to [get_pins $ends]]
+    }
+    with_output_to_variable report [list report_checks {*}$through -path_delay $side -format end -digits 6]
+    set slacks [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)\s*$} $report]
+    if {![llength $slacks]} {
+      puts "VIEWS slack $side $port [expr {[string match "*No paths*" $report] ? "none" : "unread"}]"
+      continue
+    }
+    puts "VIEWS slack $side $port [tcl::mathfunc::min {*}[lmap {- value} $slacks {set value}]]"
+  }
+  puts "VIEWS end"
+  exit 0
+}
+
 if {$side eq "block"} {
   read_verilog $netlist
   link_design $design_top

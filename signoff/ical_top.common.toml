@@ -122,3 +122,10 @@ says = "FAIL  slow: clock-to-output of cor_valid"
 release = true
 needs = ["$build/handoff/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef", "$build/handoff/ical_top_fast_1p32V_m40C.spef", "$build/final/ical_top.def"]
 
+[[fault]]
+name = "handoff_sdc_sources_helper"
+build = "python3 tests/faults/handoff_sdc_sources_helper.py $build/handoff/ical_top_func.sdc"
+command = "make check_views VARIANT=$variant"
+says = "FAIL  constraints: ical_top_func.sdc reads no other file"
+release = true
+needs = ["$build/handoff/ical_top_func.sdc", "$build/handoff/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef", "$build/handoff/ical_top_fast_1p32V_m40C.spef", "$build/final/ical_top.def"]
