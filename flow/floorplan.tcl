@@ -116,7 +116,38 @@ set north_band_bottom $top
 # south band: snapshot SRAMs on the south edge, pins facing north
 set snapshot_master [[ord::get_db] findMaster $snapshot_sram]
 set snapshot_width [ord::dbu_to_microns [$snapshot_master getWidth]]
-set x [expr {$core_x0 + $snapshot_west_offset}]
+# Each channel of the row holds a strap of each rail from edge to edge, so the row
+# moves, by the least step either way, until no channel comes near a tap's column.
+proc channels_clear {offset} {
+  global core_x0 die_width snapshot_srams snapshot_width snapshot_spacing
+  global north_taps south_taps tap_offset tap_width tap_strap_clearance
+  set x [expr {$core_x0 + $offset + $snapshot_width}]
+  for {set k 1} {$k < [llength $snapshot_srams]} {incr k} {
+    foreach fraction [concat $north_taps $south_taps] {
+      foreach shift [list -$tap_offset $tap_offset] {
+        set tap [expr {$fraction * $die_width + $shift}]
+        if {$x < $tap + $tap_width / 2 + $tap_strap_clearance / 4 &&
+            $x + $snapshot_spacing > $tap - $tap_width / 2 - $tap_strap_clearance / 4} {
+          return 0
+        }
+      }
+    }
+    set x [expr {$x + $snapshot_spacing + $snapshot_width}]
+  }
+  return 1
+}
+set offset $snapshot_west_offset
+for {set step 0} {![channels_clear $offset]} {incr step} {
+  set offset [expr {$snapshot_west_offset + ($step % 2 ? 1 : -1) * ($step / 2 + 1) * 10 * $site_width}]
+  if {$step > 100} {
+    flow_fail "no place for the snapshot row that keeps its channels clear of the taps"
+  }
+}
+if {$offset != $snapshot_west_offset} {
+  puts [format "snapshot row %.2f um from the core's west edge, clear of the taps" $offset]
+}
+
+set x [expr {$core_x0 + $offset}]
 foreach sram $snapshot_srams {
   place_macro -macro_name [find_macro $sram] -location [list $x $core_y0] -orientation MX -exact
   set x [expr {$x + $snapshot_width + $snapshot_spacing}]
