@@ -22,8 +22,11 @@ proc read_libraries {{only {}}} {
 }
 
 proc read_constraints {} {
-  global func_sdc platform_dir dont_use_cells
+  global func_sdc platform_dir dont_use_cells repair_slew
   read_checked_sdc $func_sdc
+  if {$repair_slew ne ""} {
+    set_max_transition $repair_slew [current_design]
+  }
   # scan_en stays free in the layout, so that its buffer tree is sized and the
   # shift paths get their hold repair; sign-off holds it by mode
   unset_case_analysis [get_ports scan_en]

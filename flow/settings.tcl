@@ -72,6 +72,9 @@ set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 # placement
 set place_density 0.60
 
+# a slew bound for the flow's repairs alone, none in the block; sign-off keeps Liberty's
+set repair_slew {}
+
 # power grid
 set supply_volts 1.2
 set peak_power_mw 60.0
