@@ -6,8 +6,12 @@ who had no part in it. Each finding below is a concrete failing case of the plan
 stood, and the plan was changed as the fix column says. Findings R19 to R22 come from a
 second review of the plan and were settled in the specification before the RTL was
 written. Findings R24 to R26 were found in the signed-off layout and its records, and were
-fixed in the layout and the specification without a change to the frozen RTL. The last column names the check that covers each case and says where that check
-does not exist yet.
+fixed in the layout and the specification without a change to the frozen RTL. Findings R27
+to R33 come from the review of the plan's section on the compact derivative by one
+reviewer who had no part in it, given only the requirements and the plan. That review came
+after the outline trials at placement and global route, and after the chosen outline had
+been routed once, but before its sign-off. The last column names the check that covers
+each case and says where that check does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +227,63 @@ does not exist yet.
      - low
      - The stitch ends every chain on a flop with a reset.
      - the four-state reset simulation of the routed netlist, which judges ``scan_out``
+   * - R27
+     - Below the north band the derivative has 0.702 mm2 of rows. The lanes, estimator and
+       snapshot logic need about 0.58 mm2 before repair, 83% of those rows against a
+       placement density of 0.70, so about 0.09 mm2 of it must sit in the north band, far
+       more than the few lane cells that the section named.
+     - high
+     - The section now gives the band budget and the measured figure: 0.10 mm2 of the
+       named lane, estimator and snapshot cells lie in the north band. The netlist and its
+       pipeline registers are unchanged, so the longer nets are a timing matter.
+     - sign-off slack of both modes at both corners on the derivative; global-route
+       overflow and detailed-route markers in the run record
+   * - R28
+     - The crossing nets were given as 1,070 against 1,482 upright tracks in a 355.84 um
+       strip, 72% before the strip's own wires, straps and trunk, and a 250 um strip
+       could not hold them at all, so the width floor ignored routing.
+     - high
+     - The 1,070 came from a trial with the block's 100 um channel. With the 190 um
+       channel 509 nets cross the band's lower edge (a third of its tracks), and the tight
+       places are the channel mouths, which the channel width sets. The 250 um floor is
+       stated as a floor of area, below which the outline fails for other reasons first.
+     - global routing of the derivative (53 tracks over the adjusted capacity, every
+       edge with free tracks) and zero detailed-route markers
+   * - R29
+     - The rail current density was not derived again, while the cell current per unit of
+       row area below the north band rises 1.8 to 2.2 times. The block's worst Metal1
+       segment (38% of the LEF limit at 1.25 times) would scale to 70 to 82%, against a
+       limit below 70%.
+     - high
+     - The current-density check runs on the derivative's own grid analysis.
+     - the project's current-density check on the derivative
+   * - R30
+     - The tap and bar sizing reuse an even share of 12.5 mA a tap, while the block's taps
+       carry 13 to 31% of their rail; a south tap carrying over 36% to one side would put
+       its 16 um Metal5 bar over the limit.
+     - medium
+     - The tap currents and every bar segment's density come from the derivative's own
+       grid analysis.
+     - the project's tap-current view and current-density check on the derivative
+   * - R31
+     - With lane logic in the table channels, the swap strobe and the lane stages may cross
+       bands with nets of about 1.6 mm and up to the whole skew budget between leaf
+       regions, in a pipeline with no spare stage.
+     - medium
+     - None in the layout. The netlist is unchanged, every such path is timed at sign-off,
+       and the project's clock-tree check bounds the skew over all sinks.
+     - sign-off slack of both modes at both corners; the project's clock-tree check
+   * - R32
+     - The block's band table gave a 390 um strip, which with the derivative's arithmetic
+       would leave it about 155 um.
+     - medium
+     - The 390 um was the plan's first floorplan. The block's table now gives 591.52 um,
+       and the derivative's section gives the columns' positions, flush with the core's
+       edges, and the strip from x = 794.56 um to 1,150.40 um.
+     - the floorplan check, which holds each column flush with its core edge
+   * - R33
+     - The width floor called a core 1,058.73 um tall a 1.6:1 core; at 1.6:1 a core
+       1,818.96 um wide is 1,136.85 um tall.
+     - low
+     - The die, not the core, is held at 1.6:1; the section says so.
+     - none needed

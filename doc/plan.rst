@@ -281,11 +281,11 @@ Bands
      - Height
      - Contents
    * - north
-     - about 430 um
+     - 486.28 um
      - two columns of table SRAMs at the west and east ends (slices 0 and 1 west, 2 and 3
        east), each slice the pair (k, 0) R0 above (k, 1) MX around a 100 um channel with
        the slice's flops, hold delays and fold and blend datapath; between the columns a
-       390 um strip with the sequencer interface, registers, table arbiter and
+       591.52 um strip with the sequencer interface, registers, table arbiter and
        interpolator, under the north pins
    * - middle
      - about 550 um
@@ -441,3 +441,153 @@ RTL freeze
 The RTL is frozen at commit 91dab21, the first commit at which the complete RTL met timing
 through the layout. From there on an RTL change needs a reason from a report, a review
 row or a failing test, and the outline above stays as it is.
+
+Compact derivative
+------------------
+
+The compact derivative is the frozen netlist laid out again on a smaller outline, for chips
+that carry several of these blocks. Its function, netlist, pins, clocks, modes and limits
+are those of the block above, with one more bar: the die must not exceed 2,380,000 um2,
+80% of the block's. The same floorplan, grid and trunk scripts build it. Only the starting
+utilization, the placement density, the table channel and a slew bound for the flow's
+repairs are set for the derivative, and every position is derived from the outline that
+results.
+
+Outline and width floor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen netlist plans 0.844 mm2 of cells (scan swap and 700 hold delays included) and
+0.585 mm2 of macros. At 66% starting utilization the core is 2.165 mm2. With the block's
+die margins (10.08 um east and west, 45.36 um north and south for the edge bars) and an
+aspect of 1.6:1, the core comes out at 1,924.80 x 1,126.44 um on the site grid and the die
+at 1,944.96 x 1,217.16 um (2,367,328 um2, 1.598:1).
+
+The two table columns stand flush with the core's west and east edges and take
+2 x 784.48 = 1,568.96 um of its width, and the middle strip needs at least 250 um for the
+sequencer interface, registers, arbiter and interpolator (about 0.072 mm2 of cells). The
+least core width is therefore 1,818.96 um. With the die held at 1.6:1 that core is
+1,058.73 um tall (1.926 mm2, 280 rows), so the width floor binds from 74.2% starting
+utilization, a die of about 2.114 mm2. At 66% the strip runs from x = 794.56 um to
+1,150.40 um, 355.84 um wide, against 591.52 um in the block. The macro halo of 4 um lies
+inside these widths. The floor is one of area alone: the outline trials show that the
+routing at the channel mouths binds well before it.
+
+No upright layer crosses a table SRAM, so every net between the north band and the rest
+of the core crosses the band's lower edge in the strip, on Metal2 and Metal4. The strip
+gives them 2 x 355.84 / 0.48 = 1,482 tracks. In the placed derivative 509 nets cross that
+edge (946 in the block, on 2,465 tracks), so the edge itself is at a third of its tracks.
+The tight places are the channel mouths, where every net of a slice turns into the
+strip.
+
+Table channels
+~~~~~~~~~~~~~~
+
+A slice brings about 48,000 um2 of cells with its scan flops and hold delays, and 15 to
+20% more after repair. The block's 100 um channel has about 72,000 um2 of rows between the
+macro halos, so at the derivative's placement density of 0.70 the repaired slice does not
+fit, and part of it is placed in the strip. Its nets then compete there with the traffic from the other slices and the
+strip's own logic, and global routing overflowed at every outline below the block's with
+the 100 um channel (the run record of the outline trials gives the figures). A wider
+channel keeps each slice in its channel and gives the nets that leave at the mouth more
+horizontal tracks. At 66%, channels of 130, 160, 190 and 210 um left 5,969, 2,577, 164 and
+194 tracks of global-route overflow; from 190 um on, every crowded edge has free tracks.
+The channel is 190 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Block
+     - Derivative
+   * - north, two slices of 2 x 64.36 um with their channels and a 10 um gap
+     - 486.28 um (channel 100 um)
+     - 667.72 um (channel 190 um), from y = 504.08 um
+   * - middle, the lanes
+     - 596.24 um
+     - 267.38 um, with the lanes also beside the snapshot row
+   * - south, snapshot SRAMs with their channel
+     - 191.34 um of macros
+     - 191.34 um of macros
+
+The north band takes 59% of the core's height. Below it, the middle band and the south
+band beside the snapshot macros have 0.702 mm2 of rows. The lanes, the estimator and the
+snapshot logic need about 0.58 mm2 before repair, 83% of those rows against a placement
+density of 0.70, so about 0.09 mm2 of them must go into the north band. In the placed
+derivative 0.10 mm2 of the named lane, estimator and snapshot cells (35% of them) lie
+above the band's lower edge, in the strip and the channels, most of them from lanes 2
+and 3 and the estimator. Nothing in the netlist changes, so every pipeline stage keeps its
+register and cycle, and the sign-off timing of both modes at every corner judges the
+longer nets. Where a cell lands in a channel away from its fan-out, its nets go round the
+column's end, about 1.6 mm; the placed timing of some trials showed this (the run record
+of the outline trials gives the paths), and the repair after global routing buffers
+them.
+
+Snapshot row
+~~~~~~~~~~~~
+
+Each 20 um channel between snapshot SRAMs holds a strap of each rail from edge to edge. In
+the block the row starts 200 um from the core's west edge. At the derivative's width the
+north tap at 1/2 would fall on the third channel and the south tap at 1/4 on the first, so
+the floorplan script moves the row by the least step either way that keeps every channel
+5 um clear of the tap columns: 161.60 um from the west edge.
+
+Grid and taps
+~~~~~~~~~~~~~
+
+The taps stay at the same fractions of the die width, VDD 15 um west and VSS 15 um east of
+each centre:
+
+.. list-table:: Supply taps of the derivative (drawn centres in um from the die's west edge)
+   :header-rows: 1
+
+   * - Edge
+     - Position
+     - VDD
+     - VSS
+   * - north
+     - 1/6
+     - 309.22
+     - 339.22
+   * - north
+     - 1/2
+     - 957.48
+     - 987.48
+   * - north
+     - 5/6
+     - 1,605.74
+     - 1,635.74
+   * - south
+     - 1/4
+     - 471.24
+     - 501.24
+   * - south
+     - 3/4
+     - 1,443.72
+     - 1,473.72
+
+The straps keep the block's width and pitch, 3 um every 75.6 um for each rail. The grid
+script counts 27 VDD and 29 VSS straps, tap and channel straps included. At 1.25 times the
+planned peak (62.5 mA a rail) a strap that carries twice its share takes 4.63 mA, for
+which 0.44 um of TopMetal1 is enough at 70% of the LEF limit. A tap carries 12.5 mA and a
+16 um bar 22.4 mA, as in the block. The straps are 1,126 um long instead of 1,274 um and
+the bars 1,925 um instead of 2,160 um, so the drop along both is lower than in the block
+for the same current, while the cell current per unit area rises by 27%.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk is laid as in the block, from the southwest corner along the channel above the
+snapshot row to the middle of the core and from there to one tap for each region, with
+regions and taps taken from the placed macros and the sinks. The farthest sinks lie about
+3.0 mm of Manhattan distance from the root, against 3.1 mm, with buffers every 350 um.
+
+Repair slew
+~~~~~~~~~~~
+
+In the derivative the flow's repairs work to a slew bound of 0.9 ns on every pin, set in
+the flow alone. Without it the five worst ``adc_clk`` paths at the slow corner ended 0.82
+to 0.90 ns positive, and the fifth, from the table's state register to the enable of the
+lower west slice's odd SRAM, ran through three stages with 1.02 to 1.42 ns at their
+inputs: a long net from the middle strip to the far column driven by small cells. With
+the bound the repair buffers such nets where they are long, and no stage on the worst
+paths of either clock sees more than 1 ns.
