@@ -1,0 +1,5 @@
+# compact: the same netlist on the least 1.6:1 outline that closes
+set utilization 0.66
+set place_density 0.70
+set table_channel 190.0
+set repair_slew 0.9

@@ -1,0 +1,12 @@
+include = ["signoff/ical_top.limits.toml", "signoff/ical_top.common.toml"]
+name = "ical_top-compact"
+
+# the same netlist on the compact outline
+[vars]
+build = "build/ical_top_compact"
+variant = "compact"
+
+# 80% of release 1.0's die
+[[goal]]
+figure = "die_area_um2"
+max = 2380000
