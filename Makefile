@@ -124,11 +124,13 @@ finish: $(FINAL).def
 gds: $(FINAL).gds
 picture: $(FINAL).png
 
-# the floorplan and the supply grid of the routed block, for the run records
-pictures: $(FINAL).def flow/pictures.py
+# the layout, floorplan and supply grid pictures of the routed block, for the run records
+PICTURES := $(if $(VARIANT),-$(VARIANT))
+pictures: $(FINAL).def $(FINAL).png flow/pictures.py
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -rd def_file=$(FINAL).def -rd floorplan=runs/floorplan.png \
-	  -rd grid=runs/grid.png -r flow/pictures.py 2>&1 | tee $(LOGS)/pictures.log
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -rd def_file=$(FINAL).def -rd floorplan=runs/floorplan$(PICTURES).png \
+	  -rd grid=runs/grid$(PICTURES).png -r flow/pictures.py 2>&1 | tee $(LOGS)/pictures.log
+	cp $(FINAL).png runs/$(SIGNOFF_NAME).png
 
 # the placed and stitched database against the floorplan and scan targets
 check_floorplan: $(BUILD)/7_scan_chains.odb

@@ -6,4 +6,4 @@ foreach master $macro_masters {
   read_lef $sram_dir/lef/$master.lef
 }
 read_def $build_dir/final/$design_top.def
-save_image -resolution 2.5 $build_dir/final/$design_top.png
+save_image -resolution 1.2 $build_dir/final/$design_top.png
