@@ -146,8 +146,11 @@ equivalence: $(BUILD)/7_scan_chains.odb
 	  $(BUILD)/equivalence $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 
 # what CI runs: model checks, the function checks of sign-off, then the flow
-# through global placement with its own checks
+# through global placement with its own checks, for the block and its compact derivative
 ci: model function scan_chains check_floorplan equivalence early
+ifeq ($(VARIANT),)
+	$(MAKE) VARIANT=compact scan_chains check_floorplan early
+endif
 
 # reference model and its checks; the generated cases must match the committed ones
 model:
