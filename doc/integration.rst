@@ -9,7 +9,9 @@ supply tap.
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/ical_top/handoff/``. The parasitics and the tap
+``make handoff`` writes the views to ``build/ical_top/handoff/``, and
+``make handoff VARIANT=compact`` those of the compact derivative to
+``build/ical_top_compact/handoff/``. The two sets have the same files and ports. The parasitics and the tap
 currents are taken from the sign-off run of the same layout, so ``make signoff`` runs the
 sign-off command on the GDS first, then writes the views and runs the project's own checks.
 ``make handoff`` alone stops when there is no sign-off run or when that run judged another
@@ -33,7 +35,7 @@ GDS.
    * - ``ical_top_slow_1p08V_125C.spef``, ``ical_top_fast_1p32V_m40C.spef``
      - the parasitics of each corner, as the sign-off run extracted them
    * - ``ical_top_func.sdc``, ``ical_top_shift.sdc``
-     - the constraints of the functional and the scan-shift mode
+     - the constraints of the functional and the scan-shift mode, self-contained
    * - ``ical_top_taps.csv``
      - the current through each supply tap from the sign-off run's grid analysis: rail,
        edge, x of the tap centre in um from the west edge, and the current in mA at the
@@ -56,13 +58,25 @@ clock-to-output arcs do not, so the chip derates them as it derates any cell del
 models leave out the path exceptions that end at a clock, which are the bounds between the
 two clocks. The view check below shows that no port's timing depends on them.
 
+The hand-off constraints hold the clocks, cases, drivers, loads and port budgets of the
+specification, and source no file. The block's own constraints take each clock's port
+budgets from the mean clock arrival at its registers, which differs by corner. A chip
+cannot load that, so each hand-off SDC writes one register clock pin per clock as the
+``-reference_pin`` of every port delay: the one whose arrival lies nearest its clock's
+mean at both corners. Its arrivals and the means are written beside it. On the block the
+pin lies within 2.5 ps of the mean at either corner.
+
 ``make check_views``, one of the project's own checks, reads the abstract and both models
 with the routed netlist. It checks every port of the interface specification's port table
 against that specification's pin table, the taps and the obstructions. At each corner it compares the
 setup time of every input and the clock-to-output of every output of the model with the
 routed block's own timing. The block is timed from the netlist with that corner's
 parasitics and the functional constraints, with no clock uncertainty and zero port delays.
-A model's figure must lie within 2% or 10 ps of the block's, whichever is larger.
+A model's figure must lie within 2% or 10 ps of the block's, whichever is larger. The check
+then loads each hand-off SDC in the router and in the timer with no sign-off helper
+defined. Every port delay must equal sign-off's, each with a reference pin that is a
+register clock pin of its clock, and every port's setup and hold slack at each corner must
+lie within 10 ps of sign-off's.
 
 The figures below come from the models of release 1.0 (commit ef89dd8), where the
 largest gap between a model and the block was 1.6 ps. Times are in ns from the clock edge
