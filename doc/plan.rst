@@ -546,16 +546,16 @@ each centre:
      - VSS
    * - north
      - 1/6
-     - 309.22
-     - 339.22
+     - 309.225
+     - 339.225
    * - north
      - 1/2
      - 957.48
      - 987.48
    * - north
      - 5/6
-     - 1,605.74
-     - 1,635.74
+     - 1,605.735
+     - 1,635.735
    * - south
      - 1/4
      - 471.24
@@ -566,7 +566,7 @@ each centre:
      - 1,473.72
 
 The straps keep the block's width and pitch, 3 um every 75.6 um for each rail. The grid
-script counts 27 VDD and 29 VSS straps, tap and channel straps included. At 1.25 times the
+script counts 27 VDD and 28 VSS straps, tap and channel straps included. At 1.25 times the
 planned peak (62.5 mA a rail) a strap that carries twice its share takes 4.63 mA, for
 which 0.44 um of TopMetal1 is enough at 70% of the LEF limit. A tap carries 12.5 mA and a
 16 um bar 22.4 mA, as in the block. The straps are 1,126 um long instead of 1,274 um and
