@@ -177,8 +177,10 @@ HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_MODELS := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_SDCS := $(HANDOFF)/$(notdir $(FLOW_SDC)) $(HANDOFF)/$(notdir $(SDC_SHIFT))
 HANDOFF_ENV := HANDOFF_ROUTED=$(ROUTED) HANDOFF_PARASITICS=$(SIGNOFF_DIR)/parasitics HANDOFF_DIR=$(HANDOFF)
-# check_views compares the views with this run
-export HANDOFF_SIGNOFF := $(SIGNOFF_DIR)
+# check_views compares the hand-off constraints with this run's, kept beside the build
+# because a release run replaces the run's folder while it checks the faults
+REFERENCE := $(BUILD)/handoff_reference
+export HANDOFF_SIGNOFF := $(REFERENCE)
 
 $(SIGNOFF_DIR)/report.json:
 	@echo "no sign-off run in $(SIGNOFF_DIR): the views need one, run make signoff"; exit 1
@@ -218,6 +220,9 @@ handoff: $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF)/$(DESIGN)_taps.csv
 	cp $(FINAL).gds $(FINAL).v $(HANDOFF)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_DIR)/parasitics/$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).spef;)
 	rm -f $(HANDOFF)/$(DESIGN).spef
+	rm -rf $(REFERENCE)
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),mkdir -p $(REFERENCE)/timing/$(mode)/$(corner) && \
+	  cp $(SIGNOFF_DIR)/timing/$(mode)/$(corner)/effective.sdc $(SIGNOFF_DIR)/timing/$(mode)/$(corner)/sta.tsv $(REFERENCE)/timing/$(mode)/$(corner)/;))
 
 # the project's own checks of the final layout, beside the sign-off run
 check_clock_tree: $(FINAL).def
