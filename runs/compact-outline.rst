@@ -162,7 +162,7 @@ Trials with a wider table channel
      - -1.806
      - 194, all with free tracks
      - fails on timing
-   * - compact-1
+   * - compact-first
      - 66%, 2,367,328 um2
      - 190, snapshot row clear of the taps
      - -0.007
@@ -170,7 +170,7 @@ Trials with a wider table channel
      - passes
    * - compact
      - 66%, 2,367,328 um2
-     - as compact-1, and a repair slew bound of 0.9 ns
+     - as compact-first, and a repair slew bound of 0.9 ns
      - +0.697
      - 53, all with free tracks
      - passes
@@ -191,7 +191,7 @@ through a tap's column: at this width the north tap at 1/2 lands on the third ch
 the south tap at 1/4 on the first. The floorplan script now moves the snapshot row by the
 least step that keeps every channel 5 um clear of the tap columns (161.60 um from the
 core's west edge in the derivative, unchanged at 200 um in the block). That is the outline
-named compact-1 above, whose placement also met timing. Its sign-off run passed every
+named compact-first above, whose placement also met timing. Its sign-off run passed every
 check but the record, which had no figures of the derivative yet, and the project's own
 checks passed on it. Its closure reading found stages with over 1 ns of input slew on the
 worst paths, so the derivative's flow now repairs to a slew bound of 0.9 ns (compact),

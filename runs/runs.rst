@@ -108,3 +108,93 @@ macros, in um2.
      - 0 after detailed routing
      - 0
      - 962,480
+   * - compact outline trials
+     - uncommitted, on 2d77f7d
+     - global route after placement, ideal clocks; the outlines of the outline trials record, 53% to 66%
+     - -4.923 to +0.323
+     - not recorded
+     - not recorded
+     - 3 to 9,564
+     - not run
+     - not recorded
+   * - 66c190
+     - uncommitted, on 2d77f7d
+     - routed in the flow, 190 um channels
+     - +0.402 (flow)
+     - not recorded
+     - +0.140 (flow)
+     - 164 at global route; 92 router markers at two taps
+     - not run
+     - not recorded
+   * - compact-first
+     - uncommitted, on 2d77f7d
+     - GDS, whole sign-off run: all checks but record pass; own checks pass
+     - +0.815
+     - 0
+     - +0.139
+     - 3 at global route; 0 after detailed routing
+     - 0
+     - 960,300
+   * - compact-record
+     - layout of 35c0c3f
+     - sign-off run with --record, size to routing and goals
+     - +0.847
+     - 0
+     - +0.141
+     - 53 at global route; 0 after detailed routing
+     - not run
+     - 981,625
+   * - compact-sign-off, 35c0c3f
+     - 35c0c3f
+     - make signoff VARIANT=compact from a clean checkout, record fails
+     - +0.847
+     - 0
+     - +0.141
+     - 0 after detailed routing
+     - 0
+     - 981,625
+   * - compact-release, 1c140d6
+     - 1c140d6
+     - make signoff VARIANT=compact passes; release run fails on three view faults
+     - +0.847
+     - 0
+     - +0.141
+     - 0 after detailed routing
+     - 0
+     - 981,625
+   * - compact-sign-off-1.1
+     - 7c3230b
+     - make signoff VARIANT=compact from a clean checkout, SIGNOFF PASS, own checks pass
+     - +0.847
+     - 0
+     - +0.141
+     - 0 after detailed routing
+     - 0
+     - 981,625
+   * - compact-release-1.1
+     - 7c3230b
+     - signoff run --release of the derivative, SIGNOFF PASS, eight faults caught
+     - +0.847
+     - 0
+     - +0.141
+     - 0 after detailed routing
+     - 0
+     - 981,625
+   * - signoff-6
+     - 7c3230b
+     - make signoff from a clean checkout, SIGNOFF PASS, own checks pass, layout equal to release 1.0's
+     - +0.448
+     - 0
+     - +0.140
+     - 0 after detailed routing
+     - 0
+     - 962,480
+   * - release-1.1
+     - 7c3230b
+     - signoff run --release of the block, SIGNOFF PASS, eight faults caught
+     - +0.448
+     - 0
+     - +0.140
+     - 0 after detailed routing
+     - 0
+     - 962,480
