@@ -10,8 +10,13 @@ fixed in the layout and the specification without a change to the frozen RTL. Fi
 to R33 come from the review of the plan's section on the compact derivative by one
 reviewer who had no part in it, given only the requirements and the plan. That review came
 after the outline trials at placement and global route, and after the chosen outline had
-been routed once, but before its sign-off. The last column names the check that covers
-each case and says where that check does not exist yet.
+been routed once, but before its sign-off. Findings R34 to R39 come from the review of the
+plan's section on spare cells and decoupling by one reviewer who had no part in it, given
+the requirements, the plan, release 1.1's routed layouts and sign-off power, the kit, and
+drafts of the spare and decap scripts. It came before any layout of that section; only a
+trial of the spare and decap commands on a scratch copy of release 1.1's placed derivative
+came before it. The last column names the check that covers each case and says where that
+check does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -286,4 +291,53 @@ each case and says where that check does not exist yet.
        1,818.96 um wide is 1,136.85 um tall.
      - low
      - The die, not the core, is held at 1.6:1; the section says so.
+     - none needed
+   * - R34
+     - The spare registers stay off the scan chains, so a fix that uses one leaves a
+       functional register without scan, against full scan. Stitching them as placed would
+       not serve either: with the reset tied low a spare holds the shift data at 0.
+     - medium
+     - A fix that uses a spare register also joins it to the nearest chain by metal: one
+       link is cut and the spare put into it, and its scan enable joins the nearest net of
+       ``scan_en``'s tree. The chain grows by one register, inside the 10% balance.
+     - the spare check (no spare in a chain until used); the scan-flush simulation of the
+       fixed netlist, for any later metal fix
+   * - R35
+     - The spares are left ``PLACED`` with only tie nets and a clock, so any later global
+       placement could move them anywhere, and the tile rule and distances would no
+       longer describe the layout.
+     - low
+     - They are created after the only global placement and fixed once legalized. The
+       spare check fails on any spare more than 60 um from its cluster's point.
+     - the spare check of the routed layout against the placed one
+   * - R36
+     - The budget counts oxide capacitance. Under bias ``sg13g2_decap_8`` gives 35.5 fF,
+       74% of 48.0 fF, so the ratio of 2 is about 1.5.
+     - low
+     - The plan states the budget in oxide capacitance and gives the value under bias.
+     - ``scripts/switched_capacitance.py --biased``, an AC simulation with the kit's models
+   * - R37
+     - The ratio was argued as holding each region's charge, but no droop target sizes it.
+       An edge draws about 217 pC, which from 0.34 nF alone would be a droop of over 0.6 V;
+       5% would need about 3.6 nF, more than the derivative's free rows. The refill time
+       constant was argued the wrong way, and the grid resistance is nearer 0.155 Ohm.
+     - low
+     - The ratio is set by area, the plan says that the decap cannot hold an edge alone,
+       and the integration notes give the block's decap for the chip's own budget. The
+       refill argument is gone.
+     - none: the project has no dynamic drop analysis, and sign-off judges the static drop
+   * - R38
+     - Thinning cell by cell leaves plain fill in pieces of four and seven sites. In the
+       derivative's lanes the free area falls by 37%, but the nine-site places for the hold
+       delay cell fall by 76%.
+     - low
+     - The flow thins whole gaps, so the gaps that keep plain fill stay whole.
+     - the decap report of the routing stage; hold and setup repair after routing in both
+       layouts, judged by sign-off
+   * - R39
+     - The decap script builds its budget file's name from the variant, and stops with an
+       unread variable when none is set.
+     - low
+     - The script takes an unset variant as the block and stops with the missing file's
+       name when there is no budget for the layout.
      - none needed

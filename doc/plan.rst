@@ -591,3 +591,267 @@ lower west slice's odd SRAM, ran through three stages with 1.02 to 1.42 ns at th
 inputs: a long net from the middle strip to the far column driven by small cells. With
 the bound the repair buffers such nets where they are long, and no stage on the worst
 paths of either clock sees more than 1 ns.
+
+Spare cells and decoupling
+--------------------------
+
+From release 1.2 on, both layouts carry spare cells and decoupling capacitance in their base
+layers, so that later fixes, the sequencer port's window after ``adc_rst_n`` first (review
+finding R25), can be made by changing metals only. The function and the netlist of the
+logic do not change.
+
+Spare mix
+~~~~~~~~~
+
+Spares come in identical clusters. A cluster holds 17 cells and the tie cells for their
+inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register with reset in the clock domain of its region
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - two-input gates
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - two-input gates without an inversion, and a compare
+   * - ``sg13g2_inv_2``
+     - 2
+     - inverters
+   * - ``sg13g2_buf_4``
+     - 2
+     - buffers for a net that a fix lengthens
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a multiplexer
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or-invert and or-and-invert gates
+   * - ``sg13g2_tielo``
+     - 5
+     - the 39 inputs held low, at most 8 on each tie cell
+
+A cluster takes 279.4 um2 of spares and 36.3 um2 of tie cells, 315.7 um2 in all.
+
+The fixes that R25 allows, whether they shorten the window or close the port through the
+reset, need at most two registers with reset on ``seq_clk``, two two-input gates and an
+inverter beside the link's ``seq_clk`` side, and one gate in the ``adc_clk`` logic that
+drives the link's status. The two clusters nearest to the ``seq_clk`` registers therefore
+clock their registers from ``seq_clk``, which gives four such registers in the north
+strip. Every other cluster clocks its registers from ``adc_clk``.
+
+Clusters
+~~~~~~~~
+
+The core is divided into tiles of 200 x 200 um from its lower left corner. Every tile that
+holds at least 150 cells after the first global placement gets one cluster, at the mean
+position of those cells, or on the cell nearest to that mean where it falls on a macro.
+Legalization then places the cluster's cells on the free sites around that point, and
+they are fixed there (``FIRM``), so that no later legalization moves them. The rule
+follows the logic wherever the outline puts it, so both layouts use it unchanged. The
+spares are created after the only global placement, and the spare check fails on any
+spare that ends more than 60 um from its cluster's point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clusters
+     - Spare and tie area
+     - Share of the cell area
+     - Largest distance after global placement
+   * - block
+     - 54
+     - 17,048 um2
+     - 1.8%
+     - 437 um
+   * - derivative
+     - 52
+     - 16,416 um2
+     - 1.7%
+     - 334 um
+
+The counts come from the first global placement of release 1.1 and the cell areas from its
+routed layouts (962,478 and 981,625 um2). Distances are Manhattan, from a cell to the nearest
+cluster centre. The largest ones belong to repair buffers that timing-driven placement puts
+at the core's west and east edges beside the table columns; the run record gives the
+figure of the routed layouts.
+
+The spares are created after the scan chains are stitched, so none joins a chain. A spare
+register is held in reset until it is used, and in a chain it would hold the shift data at
+0. A fix that uses one must keep full scan, so it also joins the register to the nearest
+chain by metal: the link from the previous register's output to the next one's scan
+input is cut, the spare's scan input and output are put into it, and its scan enable is
+joined to the nearest net of ``scan_en``'s buffer tree. That chain grows by one register,
+inside the 10% balance. Until then the project's scan checks count only the functional
+registers. The spares' names start with ``spare_`` and give the cluster, the cell and its index
+(``spare_07_nand2_1_0``); the tie cells are ``spare_07_tielo_0`` on the nets
+``spare_07_tie_0``, so a later ``[frozen]`` table can name them all as ``spare_*``.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+A spare register's clock pin is joined to its domain's clock from the start, so the trunk
+and the tree builder place it among the sinks of its region. Its data, scan data, scan
+enable and reset inputs are tied low, which holds it in reset with its output at 0. A fix
+that uses it connects only data, output and reset, the reset to the synchronized reset net
+of its domain (or to the reset port where the fix asks for an asynchronous assertion), and
+leaves the tree as built, with its insertion delay and skew. The cost is 104 or 108 more
+sinks, 1.6% of the 6,656 registers, which the clock-tree check includes over all sinks,
+and about 3 uW of clock-pin power each, some 0.3 mW in all.
+
+Every spare but the registers is marked ``dont_touch`` when it is created, with its tie
+nets, so that no later repair sizes or removes it. The registers are marked once the
+tree is built: before that the trunk script and the tree builder must move their clock pins,
+and the tree builder stops on a register that it may not touch. Until then the repairs
+leave them, because no timing path passes through them. The project's spare check counts
+every cluster and its mix after global placement and again in the routed layout.
+
+Decoupling budget
+~~~~~~~~~~~~~~~~~
+
+The peak workload of release 1.1 draws 39.2 mW (block) and 39.6 mW (derivative) at the
+typical corner, all but 14 uW of it dynamic. At 1.2 V and 117.5 MHz that is 334 pJ a cycle,
+a switched capacitance of P / (V^2 f) = 232 pF, and 278 pC drawn from each rail in every
+cycle. Clock and register power make 78% of it, drawn within a short time after each
+``adc_clk`` edge.
+
+The kit's decap cells are gate capacitors, a thin-oxide NMOS and PMOS with 1 um gates. Their
+capacitance follows from the device sizes in the kit's cell netlist and the oxide
+thickness in its device models (2.24 nm NMOS, 1.97 nm PMOS), as W L e_ox / t_ox:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Gate area
+     - Capacitance
+     - Per cell area
+   * - ``sg13g2_decap_8``, 3.36 um wide
+     - 0.84 um2 NMOS, 2.0 um2 PMOS
+     - 48.0 fF
+     - 3.78 fF/um2
+   * - ``sg13g2_decap_4``, 1.92 um wide
+     - 0.42 um2 NMOS, 1.0 um2 PMOS
+     - 24.0 fF
+     - 3.31 fF/um2
+
+These are oxide capacitances. Under bias the value is lower: an AC simulation of the
+cell's two devices with the kit's typical models at 1.2 V gives 35.5 fF for
+``sg13g2_decap_8``, 74% of its oxide value. ``scripts/switched_capacitance.py`` reads the
+sizes and the oxide thickness from the kit and gives these values, and with ``--biased``
+it runs that simulation. The budget below is counted in oxide capacitance.
+
+The decap placed in each region is twice that region's switched capacitance per cycle, in
+oxide capacitance, which is about 1.5 times under bias. The ratio is set by area, not by a
+droop target. The derivative's lanes, its densest region, switch 103.6 pF a cycle over
+150,800 um2 of free rows, and twice that takes about 55,000 um2 of ``sg13g2_decap_8``, 37%
+of those rows. A ratio of 3 would take 55% and leave less than half for plain fill, which
+the flow's repairs after routing and any later change of the base layers need. The ratio
+is the same in every region and both layouts, so that decap stands where the charge is
+drawn.
+
+This decap cannot hold the supply on its own at an ``adc_clk`` edge. The edge draws about
+217 pC from each rail (78% of 278 pC), which from the 0.34 nF of the budget under bias
+alone would be a droop of over 0.6 V. Holding it to 5% of the supply would take about
+3.6 nF, some 0.96 mm2 of decap, more than the derivative's 0.50 mm2 of free rows. The
+block's grid is not the limit: its static drop is 3.8 to 4.3 mV at 32.7 mA per rail, so
+the grid, the cells' own capacitance and the chip's supply network with its decap carry
+the edge current between them. The block's decap adds to the chip's own budget, and the
+integration notes give its figure so that the chip can count it.
+
+Regions
+~~~~~~~
+
+The regions are the floorplan's bands, taken from the placed macros: the west and east
+table columns and the north strip between them, the lanes in the middle band, and the
+south band with the snapshot SRAMs and their channel up to 60 um above them. The clock
+trunk is a region of its own, the rows within 15 um of each trunk buffer, because its
+``sg13g2_buf_16`` cells draw the largest single currents at each edge. The tree below the
+taps belongs to the region where its buffers stand.
+
+.. list-table:: Switched capacitance per cycle at the peak workload and decap budget (pF),
+   from release 1.1's sign-off power
+   :header-rows: 1
+
+   * - Region
+     - Block, switched
+     - Block, budget
+     - Derivative, switched
+     - Derivative, budget
+   * - table west
+     - 1.9
+     - 3.9
+     - 11.6
+     - 23.3
+   * - north strip
+     - 16.2
+     - 32.3
+     - 21.7
+     - 43.5
+   * - table east
+     - 2.1
+     - 4.3
+     - 25.6
+     - 51.2
+   * - lanes
+     - 156.7
+     - 313.4
+     - 103.6
+     - 207.2
+   * - south
+     - 48.1
+     - 96.3
+     - 65.2
+     - 130.3
+   * - clock trunk
+     - 4.1
+     - 8.2
+     - 3.7
+     - 7.4
+   * - all
+     - 229.2
+     - 458.4
+     - 231.5
+     - 462.9
+
+The derivative's table columns hold part of the lanes and the estimator (see "Table
+channels" above), which is why they switch more there. The SRAMs' own 0.43 mW is left out.
+The budget is generated by ``scripts/switched_capacitance.py`` from the routed layout and
+sign-off power of release 1.1, and the flow reads it from ``flow/decap_budget.tcl`` and
+``flow/decap_budget_compact.tcl``.
+
+Placement of decap and fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last placement repair before detailed routing, every gap of four sites or more is
+filled with decap cells. Those within 10 um of a macro are taken out again: the SRAM inputs
+need about 0.75 ns of hold delay at the slow corner, and the repairs after routing place
+those delay cells beside the pins. In each region the remaining gaps are thinned in row
+order, a whole gap at a time, to the region's budget, and at most 60% of the decap
+capacitance that the gaps could hold stays. Keeping or clearing whole gaps leaves plain fill
+in gaps wide enough for the repairs' buffers and delay cells, which thinning cell by cell
+would cut into pieces of four and seven sites. Plain fill then takes every other gap. The
+decap cells are fixed (``FIRM``): the repairs after routing place their cells in plain
+fill only, and remove and replace only plain fill. Decap goes in before detailed routing,
+so the router sees it, and kit rule M1.b, the one that decap beside routed wires can
+break, stays clean.
+
+Cost
+~~~~
+
+Spares add about 17,000 um2 of cells after global placement: 0.6 points of utilization
+in the block's core and 0.8 points in the derivative's. The placement density is not
+changed, and legalization moves their neighbours by a few micrometres. Decap is placed after
+the last placement, so it costs no placement density, and sign-off's utilization and cell
+area leave it out. It takes about 125,000 um2 of each layout's free rows, 11% of the
+block's 1.11 mm2 and 25% of the derivative's 0.50 mm2. Beside the macros nothing changes,
+because decap stays 10 um clear of them. Liberty gives 0.79 nW of leakage for each
+``sg13g2_decap_8`` at the typical corner, about 8 uW for the whole budget, under 0.1% of the
+peak-workload power.
