@@ -27,7 +27,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         clock_trunk cts hold route route_repair finish gds picture pictures handoff \
         early check_floorplan equivalence ci clean bench model function \
-        check_clock_tree check_grid_current check_scan_flush check_reset check_views own_checks signoff FORCE
+        check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares own_checks signoff FORCE
 
 all: placed
 
@@ -78,7 +78,7 @@ $(eval $(call stage,3_pins,pins,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,4_scan,scan_swap,$(BUILD)/3_pins.odb))
 $(eval $(call stage,5_power,power,$(BUILD)/4_scan.odb flow/power_edges.tcl))
 $(eval $(call stage,6_place_global,place_global,$(BUILD)/5_power.odb))
-$(eval $(call stage,7_scan_chains,scan_stitch,$(BUILD)/6_place_global.odb))
+$(eval $(call stage,7_scan_chains,scan_stitch,$(BUILD)/6_place_global.odb flow/spares.tcl))
 $(eval $(call stage,8_place_detail,place_detail,$(BUILD)/7_scan_chains.odb))
 $(eval $(call stage,9_route_global,route_global,$(BUILD)/8_place_detail.odb))
 
@@ -87,11 +87,14 @@ pins: $(BUILD)/3_pins.odb
 scan: $(BUILD)/4_scan.odb
 power: $(BUILD)/5_power.odb
 place_global: $(BUILD)/6_place_global.odb
+# decap cells and their budget, from release 1.1's switched capacitance
+DECAP := flow/decap.tcl flow/decap_budget$(if $(VARIANT),_$(VARIANT)).tcl
+
 $(eval $(call stage,10_clock_trunk,clock_trunk,$(BUILD)/8_place_detail.odb))
 $(eval $(call stage,11_cts,cts,$(BUILD)/10_clock_trunk.odb))
 $(eval $(call stage,12_hold,hold,$(BUILD)/11_cts.odb))
-$(eval $(call stage,13_route,route,$(BUILD)/12_hold.odb))
-$(eval $(call stage,14_route_repair,route_repair,$(BUILD)/13_route.odb))
+$(eval $(call stage,13_route,route,$(BUILD)/12_hold.odb $(DECAP)))
+$(eval $(call stage,14_route_repair,route_repair,$(BUILD)/13_route.odb $(DECAP)))
 
 scan_chains: $(BUILD)/7_scan_chains.odb
 place_detail: $(BUILD)/8_place_detail.odb
@@ -135,6 +138,7 @@ pictures: $(FINAL).def $(FINAL).png flow/pictures.py
 # the placed and stitched database against the floorplan and scan targets
 check_floorplan: $(BUILD)/7_scan_chains.odb
 	$(PLACE_AND_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	python3 scripts/check_spares.py --placed $(BUILD)/7_scan_chains.def 2>&1 | tee $(LOGS)/check_spares_placed.log
 
 # constraints and taps of the placed design, before routing
 early: $(BUILD)/7_scan_chains.odb
@@ -234,6 +238,10 @@ check_grid_current:
 check_scan_flush: $(FINAL).def
 	scripts/check_scan_flush.sh $(FINAL).v
 
+# the spares of the routed layout against those placed after scan stitching
+check_spares: $(FINAL).def
+	python3 scripts/check_spares.py --placed $(BUILD)/7_scan_chains.def --final $(FINAL).def 2>&1 | tee $(LOGS)/check_spares.log
+
 check_reset: $(FINAL).def
 	$(RESET_SIMULATION) $(FINAL).v
 
@@ -243,7 +251,7 @@ check_views:
 	python3 scripts/check_views.py --handoff $(HANDOFF) --def $(FINAL).def --work $(BUILD)/views \
 	  --tool "$(PLACE_AND_ROUTE)" --timer "$(OPENROAD) -no_splash -exit" 2>&1 | tee $(LOGS)/check_views.log
 
-own_checks: check_clock_tree check_grid_current check_scan_flush check_reset check_views
+own_checks: check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares
 
 # the whole sign-off run on the routed block, then the hand-off views from that run and the
 # project's own checks, which read the same run

@@ -108,6 +108,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# the spare registers are on the tree now, and no later step may size or remove them
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 repair_timing -setup -skip_pin_swap
 detailed_placement
 global_connect

@@ -16,6 +16,13 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# the spares stay where legalization put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 check_supplies {VDD VSS}
 

@@ -22,7 +22,9 @@ report_worst_slack -min -digits 3
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 detailed_placement
 
-# fill before detailed routing, no decap cells
+# decap and fill before detailed routing
+source flow/decap.tcl
+place_decap
 filler_placement $fill_cells
 global_connect
 check_supplies {VDD VSS}

@@ -1,5 +1,6 @@
 source flow/load.tcl
 load_stage 13_route {} 1
+source flow/decap.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -26,7 +27,7 @@ for {set round 0} {$round < $extracted_rounds} {incr round} {
   report_worst_slack -min -digits 3
   set before [net_shapes]
 
-  remove_fillers
+  remove_plain_fill
   global_route -start_incremental
   unset_dont_use $hold_cell
   # sign-off's maximum RC loads long nets some 5% more than this extraction

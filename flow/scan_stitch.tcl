@@ -156,6 +156,8 @@ dict for {k chain} $chains {
   puts "scan: chain $k, $lengths flops, ends at $tail"
 }
 
+source flow/spares.tcl
+
 global_connect
 save_stage 7_scan_chains
 write_verilog $build_dir/7_scan_chains.v

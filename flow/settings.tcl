@@ -72,8 +72,8 @@ set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 # placement
 set place_density 0.60
 
-# a slew bound for the flow's repairs alone, none in the block; sign-off keeps Liberty's
-set repair_slew {}
+# a slew bound for the flow's repairs alone; sign-off keeps Liberty's
+set repair_slew 0.9
 
 # power grid
 set supply_volts 1.2
@@ -123,6 +123,27 @@ set seq_chain 8
 set chain_buffer sg13g2_buf_2
 set synchronizer_first_stage *stage1_q*
 
+# spare cells: a cluster for each tile of the core with enough logic in it
+set spare_tile 200.0
+set spare_tile_min_cells 150
+set spare_row_width 25.0
+set spare_seq_clusters 2
+set spare_tie_fanout 8
+set spare_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_and2_1 1
+  sg13g2_or2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_inv_2 2
+  sg13g2_buf_4 2
+  sg13g2_mux2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_o21ai_1 1
+}
+
 # adc_clk trunk: buffers from the southwest corner to a tap in the middle of
 # the core, then one tap for each region, the tree builder below the taps
 set trunk_buffer sg13g2_buf_16
@@ -149,6 +170,11 @@ set extracted_setup_margin 0.4
 set extracted_hold_margin 0.1
 set extracted_limit_margin 10
 set extracted_rounds 2
+
+# decap: at most this share of the gaps in a region, none near a macro
+set decap_share 0.6
+set decap_macro_clearance 10.0
+set decap_trunk_reach 15.0
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

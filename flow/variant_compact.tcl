@@ -2,4 +2,3 @@
 set utilization 0.66
 set place_density 0.70
 set table_channel 190.0
-set repair_slew 0.9

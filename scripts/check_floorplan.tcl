@@ -266,8 +266,9 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_dfrbp* $master]} {
     incr plain
   }
-  # the scan flop, or its larger size after timing repair
+  # the scan flop, or its larger size after timing repair; spares stay off the chains
   if {![string match [string range $scan_flop_cell 0 end-1]* $master]} continue
+  if {[string match spare_* [$inst getName]]} continue
   incr flops
   set enable [[$inst findITerm SCE] getNet]
   set data [[$inst findITerm SCD] getNet]

@@ -26,7 +26,8 @@ if (( cut )); then
   fi
   netlist=$out/cut.v
 fi
-flops=$(grep -c -E '^\s*sg13g2_sdfrbpq_[0-9]+ ' "$netlist")
+# spare registers stay off the chains
+flops=$(grep -E '^\s*sg13g2_sdfrbpq_[0-9]+ ' "$netlist" | grep -c -v -E '^\s*\S+ \\?spare_')
 
 awk -f scripts/sim_netlist.awk "$netlist" "$netlist" > "$out/netlist.v" || exit 1
 netlist=$out/netlist.v

@@ -129,3 +129,11 @@ command = "make check_views VARIANT=$variant"
 says = "FAIL  constraints: ical_top_func.sdc reads no other file"
 release = true
 needs = ["$build/handoff/ical_top_func.sdc", "$build/handoff/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef", "$build/handoff/ical_top_fast_1p32V_m40C.spef", "$build/final/ical_top.def"]
+
+[[fault]]
+name = "spare_removed"
+build = "python3 tests/faults/spare_removed.py $build/final/ical_top.def"
+command = "python3 scripts/check_spares.py --placed $build/7_scan_chains.def --final $build/final/ical_top.def"
+says = "spare_02_mux2_1_0 missing"
+release = true
+needs = ["$build/7_scan_chains.def", "$build/final/ical_top.def"]
