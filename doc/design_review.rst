@@ -308,7 +308,7 @@ check does not exist yet.
        longer describe the layout.
      - low
      - They are created after the only global placement and fixed once legalized. The
-       spare check fails on any spare more than 60 um from its cluster's point.
+       spare check fails on any spare more than 80 um from its cluster's centre at placement.
      - the spare check of the routed layout against the placed one
    * - R36
      - The budget counts oxide capacitance. Under bias ``sg13g2_decap_8`` gives 35.5 fF,

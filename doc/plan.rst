@@ -656,7 +656,7 @@ Legalization then places the cluster's cells on the free sites around that point
 they are fixed there (``FIRM``), so that no later legalization moves them. The rule
 follows the logic wherever the outline puts it, so both layouts use it unchanged. The
 spares are created after the only global placement, and the spare check fails on any
-spare that ends more than 60 um from its cluster's point.
+spare that ends more than 80 um from its cluster's centre at placement.
 
 .. list-table::
    :header-rows: 1

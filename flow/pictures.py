@@ -56,9 +56,12 @@ die_width, die_height = die[2] - die[0], die[3] - die[1]
 
 # placed cells, in um; fill, decap and antenna cells are left out
 cells = {}
+decaps = {}
 skipped = re.compile(r"sg13g2_(fill|decap|antenna)")
-placement = re.compile(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+placement = re.compile(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
 for name, master, x, y, orient in placement.findall(section("COMPONENTS")):
+    if master.startswith("sg13g2_decap"):
+        decaps[name] = (master, int(x) / units, int(y) / units)
     if skipped.match(master):
         continue
     if master not in sizes:
@@ -71,6 +74,26 @@ for name, master, x, y, orient in placement.findall(section("COMPONENTS")):
 macros = {name: box for name, (master, box) in cells.items() if master.startswith("RM_IHP")}
 if len(macros) != 12:
     fail(f"{len(macros)} SRAMs in {def_file}, not 12")
+
+# decap regions as the flow draws them, and the spare clusters
+sys.path.insert(0, "scripts")
+import switched_capacitance  # noqa: E402
+
+region_cells = {name: (master, box[0], box[1]) for name, (master, box) in cells.items()}
+region_limits = switched_capacitance.bands(region_cells, sizes)
+decap_ff = switched_capacitance.oxide_capacitance()
+region_boxes = switched_capacitance.trunk_boxes(region_cells, sizes)
+decap_regions = collections.defaultdict(list)
+for name, (master, x0, y0) in decaps.items():
+    width, height = sizes[master]
+    region = switched_capacitance.region_of(name, x0 + width / 2, y0 + height / 2, region_limits, region_boxes)
+    decap_regions[region].append((master, (x0, y0, x0 + width, y0 + height)))
+spare_clusters = collections.defaultdict(list)
+for name, (master, box) in cells.items():
+    found = re.match(r"spare_(\d+)_", name)
+    if found:
+        spare_clusters[int(found.group(1))].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+print(f"pictures: {len(decaps)} decap cells, {len(spare_clusters)} spare clusters")
 
 # nets as lists of (instance, pin), routes left out
 nets = {}
@@ -348,13 +371,37 @@ trunk_layer = picture.layer(0xd62728, 0x000000, 0, 1)
 trunk_wire = picture.layer(0xd62728)
 macro_frame = picture.layer(0xffffff, 0x000000, 1, 3)
 outline = picture.layer(0xffffff, 0x606060, 1, 2)
+spare_ring = picture.layer(0x000000)
+region_line = picture.layer(0x000000)
 unit_layers = {key: picture.layer(color) for key, legend, color in groups}
+decap_colors = {"table_west": 0xbdbdbd, "north_strip": 0x8c8c8c, "table_east": 0xbdbdbd, "lanes": 0x9be39b,
+                "south": 0xc9b3f5, "clock_trunk": 0xff9a7a}
+decap_layers = {region: picture.layer(color) for region, color in decap_colors.items()}
 
 picture.box(outline, die)
 for name, (master, box) in cells.items():
     if master.startswith("RM_IHP") or name in trunk_cells:
         continue
     picture.box(unit_layers[labels.get(name, "other")], box)
+for region, placed_decaps in decap_regions.items():
+    for master, box in placed_decaps:
+        picture.box(decap_layers[region], box)
+
+# decap regions: the north band's columns and strip, the lanes and the south band
+core_left = min(box[0] for box in macros.values())
+core_right = max(box[2] for box in macros.values())
+core_top = max(box[3] for box in macros.values())
+north = region_limits["north_band_bottom"]
+south = region_limits["south_band_top"] + region_limits["south_channel"]
+for points in (((core_left, north), (core_right, north)), ((core_left, south), (core_right, south)),
+               ((region_limits["table_west"], north), (region_limits["table_west"], core_top)),
+               ((region_limits["table_east"], north), (region_limits["table_east"], core_top))):
+    picture.path(region_line, points, 3.0)
+
+for k, points in sorted(spare_clusters.items()):
+    x = sum(p[0] for p in points) / len(points)
+    y = sum(p[1] for p in points) / len(points)
+    picture.ring(spare_ring, x, y, 18.0, 6.0)
 for name, box in macros.items():
     picture.box(macro_frame, box)
     picture.text(short_name(name), box[0] + 8.0, (box[1] + box[3]) / 2 - 11.0, 22.0, fit=box[2] - box[0] - 16.0)
@@ -385,6 +432,19 @@ picture.text(f"adc_clk trunk, {len(trunk_cells)} buffers", legend_x + 65.0, y + 
 y -= 42.0
 picture.ring(tap_ring, legend_x + 25.0, y + 13.0, 20.0, 5.0)
 picture.text("trunk tap, named by region", legend_x + 65.0, y + 2.0, 22.0)
+y -= 42.0
+picture.ring(spare_ring, legend_x + 25.0, y + 13.0, 18.0, 6.0)
+picture.text(f"spare cluster, {len(spare_clusters)} of them", legend_x + 65.0, y + 2.0, 22.0)
+y -= 42.0
+picture.path(region_line, [(legend_x, y + 13.0), (legend_x + 50.0, y + 13.0)], 3.0)
+picture.text("edge of a decap region", legend_x + 65.0, y + 2.0, 22.0)
+for region, color in decap_colors.items():
+    y -= 42.0
+    placed_decaps = decap_regions.get(region, [])
+    picture.box(decap_layers[region], (legend_x, y, legend_x + 50.0, y + 26.0))
+    picture_pf = sum(decap_ff[master] for master, box in placed_decaps) / 1e3
+    picture.text(f"decap, {region.replace('_', ' ')}: {len(placed_decaps)} cells, {picture_pf:.0f} pF",
+                 legend_x + 65.0, y + 2.0, 22.0)
 picture.text("unnamed cells take the unit of most of their neighbours", legend_x, die[1] + 50.0, 16.0)
 picture.text("drawn by flow/pictures.py", legend_x, die[1] + 20.0, 16.0)
 picture.save(floorplan_png, (die[0] - 20.0, die[1] - 20.0, legend_x + 780.0, die[3] + 20.0))
