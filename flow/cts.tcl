@@ -25,7 +25,25 @@ clock_tree_synthesis -clk_nets [concat $taps seq_clk] -buf_list $tree_buffers -r
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# the regions are judged on placement estimates, or on global routes where trees in the
+# table columns detour round the SRAMs more than those estimates see
+if {$clock_balance_estimate eq "global_route"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+proc estimate_for_balance {} {
+  global clock_balance_estimate
+  if {$clock_balance_estimate eq "global_route"} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+estimate_for_balance
 
 # the sinks below a tap, through the tree's buffers and the clock gates
 proc tap_sinks {net} {
@@ -105,7 +123,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   if {!$added} break
   detailed_placement
-  estimate_parasitics -placement
+  estimate_for_balance
 }
 
 # the spare registers are on the tree now, and no later step may size or remove them

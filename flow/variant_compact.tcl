@@ -2,3 +2,5 @@
 set utilization 0.66
 set place_density 0.70
 set table_channel 190.0
+# lane logic in the table columns gets trees that detour round the SRAMs
+set clock_balance_estimate global_route
