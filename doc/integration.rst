@@ -285,6 +285,70 @@ the rate settle with images at about -25 dBc, and no tap set within that window 
 -50 dBc at 0.45 of the rate. Correction near the band edge is a stated limit of the
 block.
 
+Spare cells and base layers
+---------------------------
+
+From release 1.2 on, both layouts carry spare cells and decap in their base layers, so
+that a later fix can be made by changing metal and via layers only. The cells, spares,
+decap and fill of release 1.2 stay where they are in such a fix, and its layout is the
+base of every later metal-only release.
+
+The spares stand in clusters, one in every 200 um tile of the core that holds logic, and
+the floorplan pictures ring each one. Each cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_sdfrbpq_1``, scan register with reset
+     - 2
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_buf_4``
+     - 2 each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - ``sg13g2_tielo``, holding the other cells' inputs low
+     - 5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clusters
+     - Spare and tie cells
+     - Clusters clocked from ``seq_clk``
+   * - block
+     - 54
+     - 1,188, 17,048 um2
+     - 28 and 35, in the north strip
+   * - derivative
+     - 52
+     - 1,144, 16,416 um2
+     - 24 and 30, in the north strip
+
+A spare is named after its cluster, cell and index (``spare_07_nand2_1_0``), its tie cells
+``spare_07_tielo_0`` and their nets ``spare_07_tie_0``. Every input is tied low and every
+output is open. The registers of the other clusters are clocked from ``adc_clk``. A spare
+register's clock pin is already on the clock tree of its region, and its data, scan and
+reset inputs are tied low, which holds it in reset.
+
+A fix uses a spare by cutting the tie connection of each input it needs and wiring the
+inputs and the output in metal. A spare register keeps its clock connection, so the tree
+is unchanged. Its reset goes to the synchronized reset of its domain, or to the reset port
+where the fix asks for an asynchronous assertion, and it joins the nearest scan chain: the
+link between two registers of that chain is cut and the spare put into it, and its scan
+enable is joined to the nearest net of ``scan_en``'s buffer tree. The database marks every
+spare ``dont_touch`` and fixes its place, so the layout tools keep them.
+
+Decap fills part of the free rows of every region, to twice the region's switched
+capacitance per cycle at the peak workload. The block holds 458 pF of decap in oxide
+capacitance (11,437 cells, 124,597 um2) and the derivative 462 pF (11,317 cells, 125,413
+um2), about 340 pF under bias at 1.2 V, against a switched capacitance of about 232 pF a
+cycle. This is part of the chip's on-die decoupling and can be counted in its budget; it
+does not hold an ``adc_clk`` edge's current alone.
+
 Open items
 ----------
 

@@ -581,6 +581,16 @@ snapshot row to the middle of the core and from there to one tap for each region
 regions and taps taken from the placed macros and the sinks. The farthest sinks lie about
 3.0 mm of Manhattan distance from the root, against 3.1 mm, with buffers every 350 um.
 
+Below the taps, buffers ahead of each tap bring the middle of each region's arrivals to the
+latest region's. The block judges the regions on placement estimates. In the derivative
+part of the lanes lies in the table columns (see "Table channels"), and the trees there
+detour round the SRAMs more than placement estimates see. With spares in release 1.2 the
+derivative balanced on those estimates reached 3.100 ns of insertion and 0.704 ns of skew
+at the slow corner at sign-off, the east column being 0.46 ns later than its estimate, so
+the derivative judges its regions on global routes (2.852 and 0.485 ns). The block keeps
+placement estimates: on global routes its regions came out later than its extracted trees
+and the balance raised its insertion from 2.778 to 2.915 ns on the flow's own extraction.
+
 Repair slew
 ~~~~~~~~~~~
 
