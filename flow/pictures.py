@@ -28,16 +28,11 @@ for path in lef_files + [def_file]:
     if not os.path.isfile(path):
         fail(f"no file {path}")
 
-# cell sizes
-sizes = {}
-for path in lef_files:
-    master = None
-    for line in open(path):
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            master = words[1]
-        elif words[:1] == ["SIZE"] and master:
-            sizes[master] = (float(words[1]), float(words[3]))
+# cell sizes, and the decap regions as the flow draws them
+sys.path.insert(0, "scripts")
+import switched_capacitance  # noqa: E402
+
+sizes = switched_capacitance.lef_sizes(lef_files)
 
 # DEF sections
 text = open(def_file).read()
@@ -75,10 +70,7 @@ macros = {name: box for name, (master, box) in cells.items() if master.startswit
 if len(macros) != 12:
     fail(f"{len(macros)} SRAMs in {def_file}, not 12")
 
-# decap regions as the flow draws them, and the spare clusters
-sys.path.insert(0, "scripts")
-import switched_capacitance  # noqa: E402
-
+# decap regions and spare clusters
 region_cells = {name: (master, box[0], box[1]) for name, (master, box) in cells.items()}
 region_limits = switched_capacitance.bands(region_cells, sizes)
 decap_ff = switched_capacitance.oxide_capacitance()
