@@ -171,8 +171,9 @@ The block's only supply pins are five TopMetal1 taps per rail, 20 x 8 um each, o
 and south edges. Each tap lies over the end of a TopMetal1 strap of its own rail, and the
 chip grid must land on all ten. The currents below are those of the peak workload (two
 full-scale tones at full rate while the estimator works a snapshot and the table folds),
-from the release 1.0 runs (commit ef89dd8), and ``ical_top_taps.csv`` gives them with the
-figures at 1.25 times.
+from the release 1.2 runs of the block (commit c636870), and ``ical_top_taps.csv`` gives
+them with the figures at 1.25 times. The derivative's taps carry 4.70 to 9.86 mA (the run
+record "Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -184,61 +185,63 @@ figures at 1.25 times.
    * - VDD
      - north
      - 348.515
-     - 5.30
+     - 5.44
    * - VDD
      - north
      - 1,075.32
-     - 4.73
+     - 4.85
    * - VDD
      - north
      - 1,802.125
-     - 6.71
+     - 6.92
    * - VDD
      - south
      - 530.16
-     - 6.54
+     - 6.68
    * - VDD
      - south
      - 1,620.48
-     - 9.40
+     - 9.60
    * - VSS
      - north
      - 378.515
-     - 5.32
+     - 5.51
    * - VSS
      - north
      - 1,105.32
-     - 4.91
+     - 5.02
    * - VSS
      - north
      - 1,832.125
-     - 6.64
+     - 6.78
    * - VSS
      - south
      - 560.16
-     - 6.48
+     - 6.63
    * - VSS
      - south
      - 1,650.48
-     - 9.33
+     - 9.55
 
-The block draws 39.2 mW at the peak workload, 32.7 mA per rail. Its own static drop, with
-every tap held at the ideal supply, is 3.87 mV (0.32%) on VDD and 3.84 mV
-(0.32%) on VSS. At 1.25 times that power the block takes 0.40% of the 2% budget
-and leaves 1.60% to the chip's grid and package. At 1.25 times the densest conductor is
-a Metal1 rail at 38% of the technology LEF's DC limit.
+The block draws 40.2 mW at the peak workload, 33.5 mA per rail. Its own static drop, with
+every tap held at the ideal supply, is 4.04 mV (0.34%) on VDD and 3.95 mV (0.33%) on VSS.
+At 1.25 times that power the block takes 0.42% of the 2% budget and leaves 1.58% to the
+chip's grid and package. At 1.25 times the densest conductor is a Metal1 rail at 48% of
+the technology LEF's DC limit. The derivative draws 40.4 mW, with 4.33 and 3.86 mV of
+drop.
 
 Clocks
 ------
 
-``adc_clk`` (117.5 MHz) enters at the southwest corner and drives 6,330 sinks, 12 of them
-SRAM clock pins, through a trunk of ``sg13g2_buf_16`` and a tree below six taps. Its
-insertion delay from the port to the sinks is 2.43 to 2.84 ns at the slow corner
-and 1.06 to 1.33 ns at the fast corner. The timing models carry this latency in
+``adc_clk`` (117.5 MHz) enters at the southwest corner and drives 6,434 sinks in the block,
+12 of them SRAM clock pins and 104 spare registers, through a trunk of ``sg13g2_buf_16``
+and a tree below six taps. Its insertion delay from the port to the sinks is at most
+2.823 ns at the slow corner and 1.288 ns at the fast corner, with 0.405 and 0.229 ns of
+skew (release 1.2). The timing models carry this latency in
 their arcs, so the chip balances the block by the models' setup and clock-to-output
 figures above and not by a separate latency. ``seq_clk`` (80 MHz) is asynchronous to
-``adc_clk`` and serves 338 flops near the north edge, with 1.10 ns of insertion delay
-at the slow corner.
+``adc_clk`` and serves 338 flops and four spare registers near the north edge, with
+1.13 ns of insertion delay at the slow corner.
 
 Resets
 ------

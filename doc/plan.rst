@@ -714,7 +714,8 @@ that uses it connects only data, output and reset, the reset to the synchronized
 of its domain (or to the reset port where the fix asks for an asynchronous assertion), and
 leaves the tree as built, with its insertion delay and skew. The cost is 104 or 108 more
 sinks, 1.6% of the 6,656 registers, which the clock-tree check includes over all sinks,
-and about 3 uW of clock-pin power each, some 0.3 mW in all.
+and their clock-pin power. The plan took about 3 uW each from the registers' mean power;
+sign-off's instance power of release 1.2 gives 4.9 uW each, 0.53 mW for the block's 108.
 
 Every spare but the registers is marked ``dont_touch`` when it is created, with its tie
 nets, so that no later repair sizes or removes it. The registers are marked once the

@@ -198,3 +198,48 @@ macros, in um2.
      - 0 after detailed routing
      - 0
      - 962,480
+   * - spares-placed, derivative
+     - e373249
+     - global route after placement, ideal clocks, with spares
+     - +0.755
+     - 0
+     - -0.628 (before the tree)
+     - 41 at global route
+     - not run
+     - 1,008,162 after routing
+   * - spares-placed, block
+     - e373249
+     - global route after placement, ideal clocks, with spares
+     - +0.435
+     - 0
+     - -0.595 (before the tree)
+     - 1,228 at global route, 236 edges short
+     - not run
+     - 1,001,772 after routing
+   * - compact-1.2-first
+     - e373249
+     - whole sign-off of the derivative with spares and decap, SIGNOFF PASS; own clock-tree check fails (3.100 ns insertion, 0.704 ns skew)
+     - +0.553
+     - 0
+     - +0.127
+     - 0 after detailed routing
+     - 0
+     - 1,008,162
+   * - compact-1.2-balanced
+     - c429f26
+     - sign-off timing, power, drop and routing of the derivative balanced on global routes; clock-tree check passes
+     - +0.663
+     - 0
+     - +0.142
+     - 0 after detailed routing
+     - not run
+     - 997,802
+   * - block-1.2
+     - c429f26
+     - sign-off timing, power, drop and routing of the block with spares and decap; clock-tree check passes
+     - +0.577
+     - 0
+     - +0.128
+     - 0 after detailed routing
+     - not run
+     - 1,001,772
