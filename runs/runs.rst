@@ -243,3 +243,39 @@ macros, in um2.
      - 0 after detailed routing
      - not run
      - 1,001,772
+   * - compact-sign-off-1.2
+     - c636870
+     - make signoff VARIANT=compact from a clean checkout, SIGNOFF PASS, own checks pass
+     - +0.663
+     - 0
+     - +0.142
+     - 0 after detailed routing
+     - 0
+     - 997,802
+   * - compact-release-1.2
+     - c636870
+     - signoff run --release of the derivative, SIGNOFF PASS, nine faults caught
+     - +0.663
+     - 0
+     - +0.142
+     - 0 after detailed routing
+     - 0
+     - 997,802
+   * - signoff-7
+     - c636870
+     - make signoff from a clean checkout, SIGNOFF PASS, own checks pass
+     - +0.577
+     - 0
+     - +0.128
+     - 0 after detailed routing
+     - 0
+     - 1,001,772
+   * - release-1.2
+     - c636870
+     - signoff run --release of the block, SIGNOFF PASS, nine faults caught
+     - +0.577
+     - 0
+     - +0.128
+     - 0 after detailed routing
+     - 0
+     - 1,001,772
