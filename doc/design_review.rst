@@ -24,7 +24,10 @@ Findings R49 to R59 come from the review of the plan's section on revision B by 
 reviewer who had no part in it, given the requirements, the plan, the specification, the
 RTL with the change, the flow and checks, release 1.3's layouts and sign-off runs and the
 diagnosis of K1. Only trials of the density screen and the slew repair on scratch copies of
-release 1.0's and 1.2's placements came before it. The
+release 1.0's and 1.2's placements came before it. Findings R60 to R71 come from the review
+of the plan's section on revision C by one reviewer who had no part in it, given the plan,
+the change request, release 1.4's layouts and sign-off runs, the flow and checks, and the
+trial builds and logs behind the section. Only those trials came before it. The
 last column names the check that covers each case and says where that check does not exist
 yet.
 
@@ -516,3 +519,100 @@ yet.
      - low
      - R27 stays open with no target, and the run record gives its figure.
      - the run record's derivative table
+
+   * - R60
+     - The name fix of the slow-stage repair leaves one pin of the trial derivative at
+       1.007 ns and the block's worst near pin at 0.994 ns, since the routed bound of 0.9 ns
+       ends near 1.0 ns on sign-off's larger capacitance. No trial with the repeaters had
+       the fix when the section was drafted.
+     - high
+     - The plan states that the bound ends near 1.0 ns at sign-off, that a 0.8 ns bound
+       failed on a chain routed after the last check, and that a pin left in the derivative
+       stays listed. The block's trial with every fix has none.
+     - ``scripts/slow_stages.tcl`` on both sign-off runs; the repair logs, where nets listed
+       and violations found now agree
+   * - R61
+     - Sign-off's slow parasitics are not the flow's extraction times 1.12: sign-off extracts
+       its own and writes a unit of 1.12 pF, and its capacitance per net is 1.08 times the
+       flow's at the median (1.00 to 1.23). The raw net's coupling share is 42% by the flow's
+       extraction and 20% by sign-off's.
+     - medium
+     - The plan gives both extractions' figures for the raw net and the measured spread, and
+       uses the flow's extraction with the 1.12 unit only for the closing path, where it
+       read 2.592 ns against sign-off's 2.579 ns on release 1.4.
+     - the closing check on both sign-off runs against the trial's figure
+   * - R62
+     - The block keeps 0.135 ns to the 2.7 ns target. A hold buffer on an output net takes
+       about 0.12 ns, the ``_044761_`` branch adds 11 ps to one stage, and ``make signoff``
+       judged the closing against 3 ns only.
+     - high
+     - The closing check in ``make signoff`` fails over 2.7 ns. The closing nets stay free so
+       that a hold miss at the port can be repaired; the margin and what can take it are in
+       the plan.
+     - the closing check in ``make signoff`` of both layouts; its fault entry
+   * - R63
+     - The layout tool's crosstalk estimate names only the worst net, so a clean closing path
+       cannot be read off its messages directly, and single trials flagged other nets in
+       the routing stage.
+     - high
+     - The plan argues from the held nets: a flagged closing net would stay flagged after
+       every repair of its stage, so a stage that ends with no flagged net has none on the
+       closing path. Stage 10 runs no repair and prints no estimate. The run record gives
+       the count before and after each stage's repairs.
+     - the stage logs of both release layouts, in the run record's table
+   * - R64
+     - The 400 um step comes from placement trials. Routed, the chain nets run to 589 um (up
+       to 47% detour) and the net that carries the ``_044761_`` branch to 643 um, and 600 um
+       was flagged at placement.
+     - medium
+     - The criterion is the estimate itself in every stage after routing; the run record
+       gives each chain net's routed length.
+     - the routed lengths from the final DEF and the stage logs
+   * - R65
+     - Repeaters lower the far end's holding resistance but each passes on a glitch over its
+       threshold, the estimate's threshold is not known, and no sign-off check judges
+       crosstalk. A low glitch at the synchronizer's clear pins drops both handshake outputs
+       for two ``seq_clk`` edges.
+     - medium
+     - Listed as a residual risk in the plan, the integration notes and the README.
+     - not covered: no testbench case forces a glitch on the clear pins
+   * - R66
+     - Branching from the repeater nearest by straight distance made the derivative's chain
+       to ``u_adc_reset`` run back beside the synchronizer's chain for 1,977 um, against the
+       plan's one corridor, and groups could be 400 um across.
+     - medium
+     - A group branches from the tap whose own path round the SRAMs is shortest, and the
+       plan states the grouping rule as built.
+     - the flow's log of each chain (start, length) in the run record
+   * - R67
+     - The derivative's routing target of 110 tracks was release 1.4's failed figure with no
+       reason, the decap budgets came from release 1.4 where the change request says the
+       current netlist, and the path round the SRAMs departs from "along the line".
+     - medium
+     - The plan names the change request as the source of the 110, explains that release
+       1.4's netlist is of the same RTL and gives the trial's ratios, and names the departure
+       from the straight line with its reason.
+     - ``scripts/switched_capacitance.py`` on both release 1.5 layouts
+   * - R68
+     - The current-density cause fitted only in part: the bottom rail carries current past
+       the strap at 1,503 um and for 330 um and more along the bar.
+     - medium
+     - The plan gives the rail's profile before and after and the block's figure.
+     - the grid current check on both sign-off runs
+   * - R69
+     - The trial derivative's setup after routing read 0.339 to 0.436 ns in the flow, under
+       the +0.5 ns target.
+     - medium
+     - Judged on the derivative's sign-off run; the trial with every fix read +0.820 ns.
+     - sign-off setup of both layouts
+   * - R70
+     - The held handshake registers and ``stage2_q`` cannot be resized by later repairs of
+       ``seq_clk`` paths.
+     - low
+     - Judged on sign-off setup and hold of ``seq_clk``.
+     - sign-off setup and hold of both layouts
+   * - R71
+     - The README cannot name the commit that it is part of.
+     - low
+     - A later commit names the release commit.
+     - the README against the sign-off run folders

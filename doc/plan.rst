@@ -1432,3 +1432,270 @@ these:
    * - stages over 1 ns of slew within 1 ns of the worst setup path
      - none
      - none
+
+Revision C
+----------
+
+Release 1.5 rebuilds the base layers of both layouts from release 1.4's RTL and testbench.
+It makes the raw ``adc_rst_n`` net safe from crosstalk, puts the closing arcs into the
+hand-off timing models, and restores the margins that revision B gave up (slow stages near
+the worst paths, the derivative's current density, decap per region). No target and no
+function changes, and the targets are release 1.4's with the changes in the table at the
+end of this section. Each cause below was measured on release 1.4's databases (commit
+bdb88d1), and each fix was tried on trial builds before this section was written.
+
+The raw ``adc_rst_n`` net
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B drives the net from the port buffer (``sg13g2_buf_16``, at the southwest
+corner) as one wire, held from every later repair. The layout tool estimates, for each net
+ahead of a set or clear pin, how far switching neighbours could move it. It flags the raw
+net in every stage from the clock tree on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Raw net
+     - Wire (sign-off's extraction)
+     - Loads
+     - Estimate by stage (tree, hold, routing, repair)
+   * - block
+     - 2,240 um: Metal4 1,114, Metal5 973, Metal2 108, Metal3 46
+     - 2.15 kOhm; 157 fF to ground and 113 fF to neighbours (42%) by the flow's
+       extraction, 241 and 62 fF (20%) by sign-off's
+     - ``u_adc_seq_reset`` (two clear pins) and its bypass multiplexer in the upper channel
+       of slice 0; the ``adc_clk`` bypass multiplexer ``_044761_`` at (495, 575) um; the
+       buffer of ``u_adc_reset``'s clear pins beside the port
+     - 0.80, 0.80, 0.76, 0.75 of the supply
+   * - derivative
+     - 1,787 um: Metal4 874, Metal5 729, Metal2 163, Metal3 21
+     - (not read)
+     - as the block, with ``u_adc_reset`` placed in slice 0's channel
+     - 0.74 to 0.77, 0.68 in the last stage
+
+Trials on the block's hold-stage database, with the placement's wires, show what the
+estimate follows:
+
+- Length of the wire, not the driver. Repeaters of ``sg13g2_buf_2``, ``buf_8`` or
+  ``buf_16`` on 900 to 1,000 um of wire read 0.74 to 0.80. A 600 um segment read 0.64,
+  and segments of 350 to 500 um from a ``buf_16`` are not flagged.
+- Nets that reach a clear pin through buffers count as well: the raw net was still flagged
+  at 0.78 when it drove only two repeaters.
+- The far end is held through about 2 kOhm of wire, whatever drives the near end. Double
+  spacing lowers the coupling but leaves the far end weakly held, which is why release
+  1.4's trial left the estimate at 0.74 to 0.80.
+- With the net free, the repair itself cures it with a repeater every 250 um or so, but
+  sizes the port buffer down and reaches the clear pin after 2.1 ns.
+
+The tool names only the worst net. The block's second net in the last stage is
+``_002018_``, the output of ``_044761_`` into the ``adc_clk`` reset tree: taking that
+net's loads off in a trial leaves the raw net alone flagged, and taking the synchronizer's
+clear pins off the raw net leaves no net flagged.
+
+The fix gives the raw net a chain of repeaters of its own:
+
+1. After the placement repairs the flow takes every buffer off the path from the port to
+   ``stage2_q``'s clear pin, as in revision B, and keeps the port buffer at ``buf_16``.
+2. The loads of the raw net are grouped by place: the synchronizer and every load within
+   60 um of it, then groups of the other loads more than 400 um from the port, each
+   within 200 um of its first load. Loads near the port stay on the raw net.
+3. For each group a path is found on a 10 um grid that keeps 15 um from every SRAM, by a
+   breadth-first search, and ``sg13g2_buf_16`` repeaters go at even steps of at most
+   400 um along it. The change request asks for repeaters along the line from the pin to
+   the synchronizer. That line crosses the west table column's SRAMs in both layouts, so
+   the path runs round them (2,117 um against 1,842 um straight in the block). The
+   synchronizer's chain comes first and starts at the port buffer. Every other group
+   branches from the port buffer or the repeater whose own path to it is shortest, so
+   that the chains share one corridor. Chosen by straight distance instead, the branch to
+   ``u_adc_reset`` in the derivative ran back beside the synchronizer's chain for
+   1,977 um.
+4. Every repeater and its net are held from later repairs.
+5. The cells between ``stage2_q`` and the two output pins each take the size of their
+   family that closes the port soonest, timed through the clear arcs on the placement's
+   wires, and are then held too, since a later repair shrank the AND to ``and2_1``.
+
+In the block that gives five repeaters over 2,117 um to the synchronizer, with
+``_044761_`` on a 330 um branch from one of them (11 ps on that stage). Sign-off extracts
+its own parasitics and writes the slow corner's with a capacitance unit of 1.12 pF. Against
+the flow's extraction, its capacitance per net is 1.08 times as large at the median (1.00 to
+1.12 for 90% of the nets, up to 1.23). For the closing path the flow's extraction with the
+same unit stands in well: 2.592 ns on release 1.4's block against sign-off's 2.579 ns. The
+closing path after the fix, block, slow corner, in a trial built with every fix of this
+section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - Placement's wires
+     - Routed, sign-off's scale
+   * - port and port buffer
+     - 0.149 ns
+     - 0.144 ns
+   * - five repeaters
+     - 0.887 ns
+     - 0.727 ns
+   * - clear arc of ``stage2_q`` (``sdfrbpq_2``) with the last wire
+     - 0.315 ns
+     - 0.296 ns
+   * - bypass multiplexer (``mux2_2``) and AND (``and2_2``)
+     - 0.496 ns
+     - 0.499 ns
+   * - two buffers to the handshake register (``buf_8``, ``buf_16``)
+     - 0.331 ns
+     - 0.294 ns
+   * - clear arc of ``seq_rsp_valid`` (``sdfrbpq_2``)
+     - 0.407 ns
+     - 0.398 ns
+   * - output buffer (``buf_4``)
+     - 0.215 ns
+     - 0.207 ns
+   * - total
+     - 2.800 ns
+     - 2.565 ns
+
+That leaves 0.135 ns to the 2.7 ns target and 0.435 ns to the specification. The sizes cut
+about 0.2 ns; without them the repeaters would take the block to about 2.75 ns. The
+derivative closes in 2.299 ns (``seq_cmd_ready``) by the same trial. A hold buffer on an
+output net would take about 0.12 ns of the block's margin (release 1.3's block had one);
+the nets are left free, since a hold miss at the port must stay repairable, and the
+closing check of ``make signoff`` now fails over 2.7 ns, so that such a change cannot pass
+unseen.
+
+The estimate is printed by every repair, and it names only the worst net of those still
+flagged after the repair. Since the repeaters and their nets are held, a flagged closing
+net would stay flagged after every repair of its stage, so a stage whose repairs end
+with no flagged net has none on the closing path. Stage 10 (the trunks of the clock tree)
+runs no repair and prints no estimate. In the trial every stage from the clock tree on ends
+with no flagged net in both layouts, although the routed chain nets run to 589 um
+(a detour of up to 47% on the derivative's 400 um steps).
+
+The fix lowers the resistance that holds each far end and so acts on the cause, but it
+does not remove the hazard. Each repeater passes on a glitch that crosses its threshold,
+the estimate's own threshold is not known (0.64 was flagged, 0.5 or so is not), and no
+sign-off check judges crosstalk. A low glitch at the clear pins of ``u_adc_seq_reset``
+clears the synchronizer, so ``seq_cmd_ready`` and ``seq_rsp_valid`` fall at once and stay
+low until two edges of ``seq_clk`` later, and a response in flight can be lost without a
+fall of ``adc_rst_n``. This stays listed as a residual risk for the chip team.
+
+Slow stages near the worst paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/slow_stages.tcl`` on release 1.4's sign-off runs finds 33 pins (block) and 20
+(derivative) over 1 ns of slew within 1 ns of the worst setup path. In the block they are
+the read-data registers of table slice 1 (``even_q``, ``odd_q``) and the ``a22oi_1``
+multiplexers that they drive towards ``write_q``, with a few of slice 3, at 1.0 to 1.51 ns.
+Each is driven by the register itself (``sdfrbpq_1``, fanout 3).
+
+The mouth screens did not move them. The registers sit 127 and 84 um (even, odd) from their
+SRAM's data pins, against 108 and 73 um in release 1.3, and a global placement of release
+1.4's netlist without the screens puts slice 1's loads in the same places (44 and 51 of
+them south of the odd SRAM, mean distance 146 and 131 um). The rebuilt netlist's placement
+put the multiplexers outside the channel, south of the odd SRAM, so that the routed
+read-data nets run round its east end: 383 and 396 um on average (release 1.3: 116 and
+136 um), up to 1,278 um. Placement sees 0.64 to 1.01 ns on these pins, the flow's
+extraction 0.93 to 1.36 ns.
+
+The repair near the worst paths listed them and then held them. It names each net by the
+timer's name and holds every net whose database name is not on the list, and for a bus
+bit the two differ (``u_table.u_slice_1.even_q[2]`` against
+``u_table.u_slice_1.even_q\[2\]``). The logs show it as fewer violations found than nets
+listed: 177 nets and 167 violations after placement, 88 and 71 and then 25 and 7 after
+routing. A count in a rebuilt copy gives 10 bus-bit nets held after placement and 17 after
+routing (11 ``even_q``, 6 ``odd_q``). None of the nets is held for another reason, and the
+flow's worst slack (0.749 to 0.776 ns) is close to sign-off's 0.784 ns, so the window is
+not the cause.
+
+The fix lists each net by its database name. Stages 8 to 15 rebuilt from release 1.4's
+scan-stitched databases with that change leave no such pin in the block and one in the
+derivative (``_082381_/B``, 1.007 ns on a 1,355 um detoured net, 0.898 ns by the flow's
+extraction), timed as sign-off does. Sign-off's slow parasitics are the flow's extraction
+with every capacitance 1.12 times as large, so its slews read about 11% higher than the
+flow's (``even_q[2]/Q``: 1.338 against 1.485 ns). The routed repair's bound of 0.9 ns
+therefore ends near 1.0 ns at sign-off. A bound of 0.8 ns after routing was tried and
+left the derivative with three pins, on a buffer chain that the last round added and
+routed across a table SRAM after the last check, so it is not taken. The block's trial
+with every fix of this section has no such pin; the derivative's is judged on its
+sign-off run and stays listed if a pin remains. ``_061142_/A1`` of release 1.4's block
+(1.001 ns) is not a bus bit, and only the difference between the two extractions put it
+over.
+
+The closing arcs in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer carries the arcs from the fall of ``adc_rst_n`` to ``seq_cmd_ready`` and
+``seq_rsp_valid`` only with the timer's clear arcs on, and then it also adds 66 arcs from
+``adc_rst_n`` and 35 from ``seq_rst_n`` to the other outputs and changes 160 existing arcs,
+because the timer lets the synchronizers' outputs fall at a clock edge (the fast model's
+clock-to-output of ``cor_valid`` went from 1.356 to 3.289 ns). The session therefore writes
+the model as before, writes a second one with clear arcs on from the same database and
+parasitics, and copies only the two ports' arcs from ``adc_rst_n`` (early and late, fall
+only) into the first, after checking that each path passes ``u_adc_seq_reset``. The views
+check times each arc through the model and compares it with the closing check at the same
+corner, within its 2% or 10 ps, and fails on a missing arc, a value outside that and a
+figure that it cannot measure. A fault entry removes the arc to ``seq_rsp_valid`` from the
+slow model. On release 1.4's layouts the arcs come within 5.1 ps of the closing check.
+
+Current density in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's derivative reads 0.505 mA/um on the bottom row's Metal1 VDD rail east of
+the south-east tap's strap (1,461 um). The rail carries 0.178 mA out of the tap's strap
+along a row of decap cells that draw none, and still 0.157 mA past the strap at 1,503 um,
+0.102 mA to about 1,740 um and 0.068 mA beyond 1,790 um. The bottom rows' rails run in
+parallel with the VDD edge bar and take a share of the current that the bar carries away
+from the tap, because each regular strap is joined to the bar by a 3 um TopMetal1 stub
+with three columns of TopVia1 cuts and feeds little into the rails. Every stub now has the
+tap strap's 6 um width and six columns of cuts, in both layouts. The rail then carries
+0.079, 0.049, 0.037 and 0.016 mA at the same places. The bars keep their width and place, because wider Metal5 bars changed
+global placement (the derivative's routing went from 110 to 146 tracks over). With the
+stubs alone, sign-off's grid analysis of a trial derivative reads 28.3% of the LEF limit on
+VDD and 30.4% on VSS, and every tap carries current.
+
+Decap per region
+~~~~~~~~~~~~~~~~
+
+The budgets are generated again by ``scripts/switched_capacitance.py`` from the routed
+layouts and sign-off power of release 1.4 (commit bdb88d1), whose netlist comes from the
+same RTL, at 2.2 times each region's switched capacitance. The margin over 2.0 covers what
+the repeaters, sizes and slow-stage buffers add, which the switched capacitance of the
+trial block measures (the run record gives it); release 1.1's budgets at 2.0 left five
+regions at 1.41 to 1.95. The clock trunk region of the block needs 9.2 pF against 48.5 pF
+of gaps, so the share of gaps (60%) does not bind.
+
+Release commit
+~~~~~~~~~~~~~~
+
+``make signoff`` and ``signoff run --release`` of both layouts are run at release 1.5's
+commit in a clean checkout. A later commit names it in the README, with the documents and
+records.
+
+Targets
+~~~~~~~
+
+Revision B's targets hold, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Block
+     - Derivative
+   * - global routing after placement, final line
+     - at most 850 tracks over, at most 297 in the west mouth, every edge with free tracks
+     - at most 110 tracks over (release 1.4's figure, as the change request sets it), every
+       edge with free tracks
+   * - fall of ``adc_rst_n`` at the output pins, sign-off's slow parasitics
+     - at most 2.7 ns, failed by the closing check in ``make signoff``
+     - as the block
+   * - nets flagged by the layout tool's crosstalk estimate
+     - none ahead of a set or clear pin after the final routing repair, none on the
+       closing path from the clock tree on
+     - as the block
+   * - closing arcs in the timing models
+     - both ports, both corners, within 2% or 10 ps of the closing check
+     - as the block
+   * - decap
+     - at least twice each region's switched capacitance, budgets from the current netlist
+     - as the block
