@@ -137,9 +137,11 @@ proc repair_slow_stages {window} {
     if {![llength $pin]} continue
     set slack [get_property $pin slack_max]
     if {$slack eq "INF" || $slack > $worst + $window} continue
+    # the net goes in by its database name, since repair_slew_of compares those and the
+    # timer drops the escapes of a bus bit (even_q[2] for even_q\[2\])
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net]} {
-      dict set nets [get_full_name $net] 1
+      dict set nets [[sta::sta_to_db_net [lindex $net 0]] getName] 1
     }
   }
   puts [format "slow stages: %d pins over %.2f ns, %d nets within %.1f ns of the worst clock slack %.3f ns" \
