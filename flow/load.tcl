@@ -150,11 +150,14 @@ proc repair_slow_stages {window} {
 }
 
 # the raw adc_rst_n net runs across the die to the sequencer port's synchronizer, on the
-# 3 ns closing that the timer does not follow through the clear arcs; a chain of repair
-# buffers on it took over 2 ns, so it becomes one net from a strong port buffer, which the
-# later repairs leave alone
+# 3 ns closing that the timer does not follow through the clear arcs. A chain of repair
+# buffers on it took over 2 ns, and one long wire from the port buffer lets switching
+# neighbours pull the clear pins low, so the net gets a chain of strong repeaters of its own,
+# spaced along a path round the SRAMs, and the later repairs leave the chain alone.
 proc build_closing_net {} {
-  global closing_driver
+  global closing_driver closing_repeater closing_segment closing_cluster
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set synchronizer [get_pins u_adc_seq_reset.stage2_q*/RESET_B]
   if {[llength $synchronizer] != 1} {
     flow_fail "closing: the port's reset synchronizer not found"
@@ -179,12 +182,262 @@ proc build_closing_net {} {
     remove_buffers {*}$chain
   }
   replace_cell $port_buffer $closing_driver
-  set block [ord::get_db_block]
-  set inst [$block findInst $port_buffer]
-  $inst setDoNotTouch 1
-  [[$inst findITerm X] getNet] setDoNotTouch 1
+  set driver [$block findInst $port_buffer]
+  set raw [[$driver findITerm X] getNet]
+
+  # loads by place: the synchronizer's group first, then groups of far loads
+  lassign [instance_centre [[$block findITerm [get_full_name $synchronizer]] getInst]] sync_x sync_y
+  lassign [instance_centre $driver] x0 y0
+  set groups [list [list $sync_x $sync_y] {}]
+  set far {}
+  foreach iterm [$raw getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [instance_centre [$iterm getInst]] x y
+    if {abs($x - $sync_x) + abs($y - $sync_y) <= $closing_cluster} {
+      lset groups 1 [concat [lindex $groups 1] [list $iterm]]
+    } elseif {abs($x - $x0) + abs($y - $y0) > $closing_segment} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] cx cy
+    set members {}
+    set rest {}
+    foreach load $far {
+      lassign $load x y iterm
+      if {abs($x - $cx) + abs($y - $cy) <= $closing_segment / 2} {
+        lappend members $iterm
+      } else {
+        lappend rest $load
+      }
+    }
+    set centre [list 0.0 0.0]
+    foreach iterm $members {
+      lassign [instance_centre [$iterm getInst]] x y
+      set centre [list [expr {[lindex $centre 0] + $x / [llength $members]}] [expr {[lindex $centre 1] + $y / [llength $members]}]]
+    }
+    lappend groups $centre $members
+    set far $rest
+  }
+
+  # repeaters at even steps along a path clear of the SRAMs; the synchronizer's chain
+  # starts at the port buffer, and other chains at the nearest repeater, so that the chains
+  # share one corridor
+  set held [list $driver]
+  set taps [list [list $x0 $y0 $raw]]
+  foreach {target iterms} $groups {
+    # the tap with the shortest path round the SRAMs, not the nearest by distance, or the
+    # branch runs back beside the chain that it leaves
+    set start {}
+    foreach tap $taps {
+      set tap_route [macro_free_path [lrange $tap 0 1] $target]
+      if {![llength $start] || [path_length $tap_route] < [path_length $route]} {
+        set start $tap
+        set route $tap_route
+      }
+    }
+    set source [lindex $start 2]
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne $source} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set length [path_length $route]
+    set count [expr {max(0, int(ceil($length / $closing_segment)) - 1)}]
+    set chain {}
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set place [point_along $route [expr {$length * $k / ($count + 1)}]]
+      set repeater [$block findInst [get_full_name [insert_buffer -buffer_cell $closing_repeater -load_pins $loads \
+        -location $place -buffer_name closing_repeater -net_name closing_net]]]
+      lappend held $repeater
+      set chain [linsert $chain 0 [concat $place [[$repeater findITerm X] getNet]]]
+      set loads [get_pins [$repeater getName]/A]
+    }
+    set taps [concat $taps $chain]
+    puts [format "closing: %d repeaters over %.0f um to %d loads at %.1f %.1f" $count $length \
+      [llength $iterms] {*}$target]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
   estimate_parasitics -placement
+  size_closing_path
   report_checks -from [get_ports adc_rst_n] -to $synchronizer -digits 3
+}
+
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+}
+
+# shortest Manhattan path on a grid that keeps a halo round every macro
+proc macro_free_path {from to} {
+  global closing_grid closing_halo
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set columns [expr {int([$die xMax] / $dbu / $closing_grid) + 1}]
+  set rows [expr {int([$die yMax] / $dbu / $closing_grid) + 1}]
+  set blocked [dict create]
+  set inside [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set c [expr {int(floor([$box xMin] / $dbu / $closing_grid))}]} {$c <= int(ceil([$box xMax] / $dbu / $closing_grid))} {incr c} {
+      for {set r [expr {int(floor([$box yMin] / $dbu / $closing_grid))}]} {$r <= int(ceil([$box yMax] / $dbu / $closing_grid))} {incr r} {
+        dict set inside $c,$r 1
+      }
+    }
+    set c0 [expr {int(floor(([$box xMin] / $dbu - $closing_halo) / $closing_grid))}]
+    set c1 [expr {int(ceil(([$box xMax] / $dbu + $closing_halo) / $closing_grid))}]
+    set r0 [expr {int(floor(([$box yMin] / $dbu - $closing_halo) / $closing_grid))}]
+    set r1 [expr {int(ceil(([$box yMax] / $dbu + $closing_halo) / $closing_grid))}]
+    for {set c $c0} {$c <= $c1} {incr c} {
+      for {set r $r0} {$r <= $r1} {incr r} {
+        dict set blocked $c,$r 1
+      }
+    }
+  }
+  # the ends may lie in a macro's halo, inside a channel
+  set start [lmap value $from {expr {int(round($value / $closing_grid))}}]
+  set goal [lmap value $to {expr {int(round($value / $closing_grid))}}]
+  set reach [expr {int(ceil($closing_halo / $closing_grid)) + 1}]
+  foreach end [list $start $goal] {
+    lassign $end ec er
+    for {set c [expr {$ec - $reach}]} {$c <= $ec + $reach} {incr c} {
+      for {set r [expr {$er - $reach}]} {$r <= $er + $reach} {incr r} {
+        if {![dict exists $inside $c,$r]} {
+          dict unset blocked $c,$r
+        }
+      }
+    }
+  }
+  set previous [dict create [join $start ,] {}]
+  set queue [list $start]
+  while {[llength $queue] && ![dict exists $previous [join $goal ,]]} {
+    set next {}
+    foreach cell $queue {
+      lassign $cell c r
+      foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+        set nc [expr {$c + $dc}]
+        set nr [expr {$r + $dr}]
+        if {$nc < 0 || $nr < 0 || $nc >= $columns || $nr >= $rows} continue
+        if {[dict exists $blocked $nc,$nr] || [dict exists $previous $nc,$nr]} continue
+        dict set previous $nc,$nr $c,$r
+        lappend next [list $nc $nr]
+      }
+    }
+    set queue $next
+  }
+  if {![dict exists $previous [join $goal ,]]} {
+    flow_fail "closing: no path clear of the SRAMs from $from to $to"
+  }
+  set route [list $to]
+  set cell [join $goal ,]
+  while {[dict get $previous $cell] ne ""} {
+    set cell [dict get $previous $cell]
+    lappend route [lmap value [split $cell ,] {expr {$value * $closing_grid}}]
+  }
+  lset route end $from
+  lreverse $route
+}
+
+proc path_length {route} {
+  set length 0.0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+proc point_along {route distance} {
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$distance <= $step && $step > 0} {
+      set share [expr {$distance / $step}]
+      return [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  lindex $route end
+}
+
+# the cells between the synchronizer and the port each take the size of their family that
+# closes the port soonest, timed through the clear arcs, and later repairs leave them be
+proc size_closing_path {} {
+  global dont_use_cells
+  set ::sta_preset_clear_arcs_enabled 1
+  set block [ord::get_db_block]
+  set cells {}
+  foreach port {seq_cmd_ready seq_rsp_valid} {
+    set path [lindex [find_timing_paths -unconstrained -fall_from [get_ports adc_rst_n] -to [get_ports $port]] 0]
+    set after 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+      set name [get_full_name $cell]
+      if {$name eq ""} continue
+      if {[string match u_adc_seq_reset.stage2_q* $name]} {
+        set after 1
+      }
+      if {$after && [get_property $pin direction] eq "output" && [lsearch $cells $name] < 0} {
+        lappend cells $name
+      }
+    }
+  }
+  set before [closing_arrival]
+  puts "closing: sizing [join $cells { }]"
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_fail "closing: no instance $name"
+    }
+    if {[$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family]} continue
+    set best $master
+    set best_arrival [closing_arrival]
+    foreach candidate [get_lib_cells -quiet */${family}_*] {
+      set other [get_name $candidate]
+      if {$other eq $master || ![regexp "^${family}_\[0-9\]+\$" $other]} continue
+      set usable 1
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $other]} {
+          set usable 0
+        }
+      }
+      if {!$usable} continue
+      replace_cell [get_cells $name] $other
+      estimate_parasitics -placement
+      set arrival [closing_arrival]
+      if {$arrival < $best_arrival - 0.002} {
+        set best $other
+        set best_arrival $arrival
+      }
+    }
+    replace_cell [get_cells $name] $best
+    estimate_parasitics -placement
+    $inst setDoNotTouch 1
+    if {$best ne $master} {
+      puts "closing: $name from $master to $best"
+    }
+  }
+  puts [format "closing: %.3f ns by the placement's wires, %.3f ns before sizing" [closing_arrival] $before]
+  set ::sta_preset_clear_arcs_enabled 0
+}
+
+proc closing_arrival {} {
+  set worst 0.0
+  foreach port {seq_cmd_ready seq_rsp_valid} {
+    set path [lindex [find_timing_paths -unconstrained -fall_from [get_ports adc_rst_n] -to [get_ports $port]] 0]
+    set worst [expr {max($worst, [get_property $path arrival])}]
+  }
+  return $worst
 }
 
 # extracted wires, read back at every corner

@@ -90,8 +90,14 @@ set slow_stage_slew 0.9
 set slow_stage_window 2.0
 set slow_stage_routed_window 1.5
 
-# the port buffer that drives the raw adc_rst_n net across the die
+# the raw adc_rst_n net: its port buffer, and repeaters no farther apart than the segment,
+# on a path that keeps the halo from every SRAM, found on a grid of this pitch
 set closing_driver sg13g2_buf_16
+set closing_repeater sg13g2_buf_16
+set closing_segment 400.0
+set closing_cluster 60.0
+set closing_grid 10.0
+set closing_halo 15.0
 
 # power grid
 set supply_volts 1.2
