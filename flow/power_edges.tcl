@@ -167,10 +167,15 @@ foreach edge {north south} {
     if {$reach > $margin + $strap_reach} {
       flow_fail "the $net strap at $x0 ends [format %.1f $reach] um from the $edge edge"
     }
+    # a stub as wide as a tap's strap, so that the bar feeds the strap directly rather than
+    # through the Metal1 rails of the rows beside the bar
+    set half [expr {max($x1 - $x0, $stub_width) / 2}]
+    set sx0 [expr {($x0 + $x1) / 2 - $half}]
+    set sx1 [expr {($x0 + $x1) / 2 + $half}]
     set outer [lindex [dict get $bars $net] 0]
-    box $net TopMetal1 $x0 {*}[lindex [band $edge $outer $reach] 0] $x1 [lindex [band $edge $outer $reach] 1]
+    box $net TopMetal1 $sx0 {*}[lindex [band $edge $outer $reach] 0] $sx1 [lindex [band $edge $outer $reach] 1]
     lassign [band $edge {*}[dict get $bars $net]] by0 by1
-    via_array $net $x0 $by0 $x1 $by1
+    via_array $net $sx0 $by0 $sx1 $by1
     incr joined
   }
   puts "edges: $edge, [llength [dict get $tap_columns $edge]] taps, $joined other straps joined to their bars"

@@ -138,6 +138,7 @@ set bar_layer Metal5
 set bar_width 16.0
 set bar_gap 2.0
 set bar_edge 10.0
+set stub_width 6.0
 set outboard_net VSS
 set inboard_net VDD
 
