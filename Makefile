@@ -248,18 +248,23 @@ check_spares: $(FINAL).def
 check_reset: $(FINAL).def
 	$(RESET_SIMULATION) $(FINAL).v
 
-# the hand-off views against the interface specification and the routed block's own timing
+# the hand-off views against the interface specification, the routed block's own timing and
+# the closing check at each corner
 check_views:
 	@mkdir -p $(LOGS)
 	python3 scripts/check_views.py --handoff $(HANDOFF) --def $(FINAL).def --work $(BUILD)/views \
 	  --tool "$(PLACE_AND_ROUTE)" --timer "$(OPENROAD) -no_splash -exit" 2>&1 | tee $(LOGS)/check_views.log
 
 # the fall of adc_rst_n to the closed sequencer port, through the clear arcs that sign-off
-# leaves untimed
+# leaves untimed, against the layout's 2.7 ns (the specification's 3 ns less 0.3 ns);
+# CLOSING_CORNER=fast measures the fast corner, which has no bound
+CLOSING_CORNER ?= slow
+CLOSING_BOUND ?= 2.7
 check_closing: $(FINAL).def
 	@mkdir -p $(LOGS)
-	CLOSING_DEF=$(FINAL).def CLOSING_SPEF=$(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef \
-	  $(OPENROAD) -no_splash -exit scripts/check_closing.tcl 2>&1 | tee $(LOGS)/check_closing.log
+	CLOSING_DEF=$(FINAL).def CLOSING_CORNER=$(CLOSING_CORNER) $(if $(filter slow,$(CLOSING_CORNER)),CLOSING_BOUND=$(CLOSING_BOUND)) \
+	  CLOSING_SPEF=$(HANDOFF)/$(DESIGN)_$(filter $(CLOSING_CORNER)_%,$(HANDOFF_CORNERS)).spef \
+	  $(OPENROAD) -no_splash -exit scripts/check_closing.tcl 2>&1 | tee $(LOGS)/check_closing$(subst _slow,,_$(CLOSING_CORNER)).log
 
 own_checks: check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares check_closing
 

@@ -41,8 +41,78 @@ read_checked_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $spef
 
-write_timing_model -library_name ${design_top}_$corner -corner $corner \
-  $handoff/${design_top}_$corner_name.lib
+set model $handoff/${design_top}_$corner_name.lib
+write_timing_model -library_name ${design_top}_$corner -corner $corner $model
+
+# The fall of adc_rst_n to the port's handshake outputs runs through clear arcs, which the
+# model leaves out. With clear arcs on, the writer also lets the reset synchronizers' outputs
+# fall at a clock edge, which lengthens clock-to-output falls, so a second model is written
+# with them on and only the two closing arcs are copied from it.
+set closing_ports {seq_cmd_ready seq_rsp_valid}
+set ::sta_preset_clear_arcs_enabled 1
+foreach port $closing_ports {
+  set path [lindex [find_timing_paths -unconstrained -fall_from [get_ports adc_rst_n] -to [get_ports $port]] 0]
+  if {$path eq ""} {
+    flow_fail "closing: no path from the fall of adc_rst_n to $port"
+  }
+  set points [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+  if {![llength [lsearch -all -glob $points u_adc_seq_reset.*]]} {
+    flow_fail "closing: the path to $port does not pass u_adc_seq_reset"
+  }
+  puts [format "closing: %s falls %.3f ns after adc_rst_n" $port [sta::format_time [$path data_arrival_time] 4]]
+}
+set cleared [file dirname $model_sdc]/${design_top}_${corner_name}_clear.lib
+write_timing_model -library_name ${design_top}_${corner}_clear -corner $corner $cleared
+set ::sta_preset_clear_arcs_enabled 0
+
+set handle [open $cleared]
+set cleared_text [read $handle]
+close $handle
+set handle [open $model]
+set text [read $handle]
+close $handle
+
+# closing arcs, early and late, with their table templates renamed
+set templates {}
+foreach port $closing_ports {
+  set start [string first "\n    pin(\"$port\") \{\n" $cleared_text]
+  set end [string first "\n    \}\n" $cleared_text [expr {$start + 1}]]
+  set target_start [string first "\n    pin(\"$port\") \{\n" $text]
+  set target_end [string first "\n    \}\n" $text [expr {$target_start + 1}]]
+  if {$start < 0 || $end < 0 || $target_start < 0 || $target_end < 0} {
+    flow_fail "closing: no pin $port in the models"
+  }
+  set arcs ""
+  set from $start
+  while {[set group [string first "\n      timing() \{\n" $cleared_text $from]] >= 0 && $group < $end} {
+    set from [expr {[string first "\n      \}\n" $cleared_text $group] + 8}]
+    set body [string range $cleared_text $group [expr {$from - 1}]]
+    if {![string match "*related_pin : \"adc_rst_n\";*" $body]} continue
+    foreach name [regexp -all -inline {\(template_\d+\)} $body] {
+      dict set templates [string trim $name ()] 1
+    }
+    append arcs "\n      /* fall of adc_rst_n through the clear arcs, from the routed block */" \
+      [regsub -all {\(template_(\d+)\)} $body {(closing_template_\1)}]
+  }
+  if {[llength [regexp -all -inline {related_pin : "adc_rst_n"} $arcs]] != 2} {
+    flow_fail "closing: no early and late arc from adc_rst_n to $port"
+  }
+  set text [string replace $text $target_end $target_end "$arcs\n"]
+}
+set definitions ""
+foreach name [dict keys $templates] {
+  if {![regexp "\n  lu_table_template\\($name\\) \{\n\[^\}\]*\}\n" $cleared_text definition]} {
+    flow_fail "closing: no template $name"
+  }
+  append definitions [string map [list "($name)" "(closing_$name)"] [string range $definition 1 end]]
+}
+set first [string first "\n  lu_table_template(" $text]
+set text [string replace $text $first $first "\n$definitions"]
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+file delete $cleared
+puts "closing: arcs from adc_rst_n to [join $closing_ports { and }] added to $model"
 
 if {$corner eq "slow"} {
   # abstract, with the clock ports marked as clocks

@@ -1,13 +1,27 @@
 # the fall of adc_rst_n to seq_cmd_ready and seq_rsp_valid at their pins, through the clear
-# arcs, on the routed layout with sign-off's slow-corner parasitics
+# arcs, on the routed layout with sign-off's parasitics of one corner
 source flow/settings.tcl
 set def $::env(CLOSING_DEF)
 set spef $::env(CLOSING_SPEF)
-set bound [expr {[info exists ::env(CLOSING_BOUND)] ? $::env(CLOSING_BOUND) : 3.0}]
-set suffix [dict get $corners slow]
+set corner [expr {[info exists ::env(CLOSING_CORNER)] ? $::env(CLOSING_CORNER) : "slow"}]
+if {![dict exists $corners $corner]} {
+  puts "CLOSING FAIL no corner $corner"
+  exit 1
+}
+
+# The 3 ns bound holds at the slow corner. The other corner is only measured, for the
+# comparison with the timing models, unless a bound is given.
+if {[info exists ::env(CLOSING_BOUND)]} {
+  set bound $::env(CLOSING_BOUND)
+} elseif {$corner eq "slow"} {
+  set bound 3.0
+} else {
+  set bound ""
+}
+set suffix [dict get $corners $corner]
 set libraries [list $platform_dir/lib/sg13g2_stdcell_$suffix.lib]
 foreach master $macro_masters {
-  lappend libraries $sram_dir/lib/${master}_[dict get $macro_corners slow].lib
+  lappend libraries $sram_dir/lib/${master}_[dict get $macro_corners $corner].lib
 }
 
 foreach file [concat [list $def $spef $func_sdc $tech_lef $cell_lef] $libraries] {
@@ -56,6 +70,10 @@ foreach port {seq_cmd_ready seq_rsp_valid} {
 if {$count != 2 || $worst <= 0.0} {
   puts "CLOSING FAIL no arrival read"
   exit 1
+}
+if {$bound eq ""} {
+  puts [format "CLOSING MEASURED the port closes %.3f ns after adc_rst_n falls at %s" $worst $suffix]
+  exit 0
 }
 if {$worst > $bound} {
   puts [format "CLOSING FAIL the port closes %.3f ns after adc_rst_n falls, over %.3f ns" $worst $bound]

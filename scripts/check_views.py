@@ -26,6 +26,8 @@ FLOOR_NS = 0.010
 # own 10 ps bar applies.
 SLACK_TOLERANCE_PS = 1000 * FLOOR_NS
 
+CLOSING_PORTS = ("seq_cmd_ready", "seq_rsp_valid")
+
 TAP_LAYER = "TopMetal1"
 TAP_SIZE = (20.0, 8.0)
 TAPS_PER_EDGE = {"north": 3, "south": 2}
@@ -270,11 +272,16 @@ def measure(side, corner, corner_name):
     run, log = session(f"{side}_{corner}", {
         "side": side, "corner": corner, "sdc": tcl(sdc), "netlist": tcl(netlist), "spef": tcl(spef),
         "model": tcl(model), "lef": tcl(lef_path), "wrapper": tcl(wrapper), "wrapper_top": wrapper_top,
-        "ports": tcl(port_list)})
+        "ports": tcl(port_list), "closing": tcl(" ".join(CLOSING_PORTS))})
     values = {}
     for line in run.stdout.splitlines():
         words = line.split()
-        if words[:1] == ["VIEWS"] and len(words) == 3:
+        if words[:2] == ["VIEWS", "closing"] and len(words) == 4:
+            try:
+                values[("closing", words[2])] = "none" if words[3] == "none" else float(words[3])
+            except ValueError:
+                values[("closing", words[2])] = None
+        elif words[:1] == ["VIEWS"] and len(words) == 3:
             try:
                 values[words[1]] = "none" if words[2] == "none" else float(words[2])
             except ValueError:
@@ -283,6 +290,29 @@ def measure(side, corner, corner_name):
         stop(f"{corner} {side}: the timing session failed, see {log}")
     return values
 
+
+# figures of the closing check, one session a corner
+def closing(corner, corner_name):
+    log = os.path.join(args.work, f"closing_{corner}.log")
+    environment = dict(os.environ, CLOSING_DEF=args.def_file, CLOSING_CORNER=corner,
+                       CLOSING_SPEF=os.path.join(args.handoff, f"{DESIGN}_{corner_name}.spef"))
+    environment.pop("CLOSING_BOUND", None)
+    try:
+        run = subprocess.run(shlex.split(args.timer) + ["scripts/check_closing.tcl"], env=environment,
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return {}, f"{log} ({error})"
+    with open(log, "w") as stream:
+        stream.write(run.stdout)
+    # over the slow corner's bound the closing check fails, but its figures still count
+    if run.returncode != 0 and "CLOSING FAIL the port closes" not in run.stdout:
+        return {}, log
+    figures = re.findall(r"^CLOSING (\w+) falls (\d+\.\d+) ns after adc_rst_n$", run.stdout, re.M)
+    return {port: float(value) for port, value in figures}, log
+
+
+if not args.timer:
+    stop("no timer to measure the closing with: give --timer or HANDOFF_TIMER")
 
 for pair in args.corners.split(","):
     corner, corner_name = pair.split(":")
@@ -314,6 +344,20 @@ for pair in args.corners.split(","):
         unused = f", no path from {', '.join(pathless)} in either" if pathless else ""
         item(f"{corner}: {kind} of {group['label']}, block {block_worst:.3f} ns, model {model_worst:.3f} ns, "
              f"largest gap {1000 * (theirs - ours):+.1f} ps at {port}{unused}", excess <= 1.0)
+
+    # the model's arcs from the fall of adc_rst_n against the closing check
+    figures, log = closing(corner, corner_name)
+    for port in CLOSING_PORTS:
+        ours, theirs = figures.get(port), model.get(("closing", port))
+        label = f"{corner}: closing fall of adc_rst_n to {port}"
+        if ours is None:
+            item(f"{label}, not measured by the closing check, see {log}", False)
+        elif not isinstance(theirs, float):
+            item(f"{label}, closing check {ours:.3f} ns, {'no arc in the model' if theirs == 'none' else 'model unread'}", False)
+        else:
+            limit = max(TOLERANCE * abs(ours), FLOOR_NS)
+            item(f"{label}, closing check {ours:.3f} ns, model {theirs:.3f} ns, gap {1000 * (theirs - ours):+.1f} ps",
+                 abs(theirs - ours) <= limit)
 
 # hand-off constraints, loaded without the sign-off helper and timed against sign-off's own run
 HELPERS = ("at_mean_arrival", "mean_clock_arrival")

@@ -90,8 +90,9 @@ foreach {port clock direction} $ports {
 
 set number {(-?[0-9.]+)}
 foreach {port clock direction} $ports {
-  set end [expr {$direction eq "in" ? "-from" : "-to"}]
-  with_output_to_variable report [list report_checks $end [get_ports $port] -path_delay max -digits 4]
+  # an output's paths from its own clock alone, since the model's closing arcs also end there
+  set through [expr {$direction eq "in" ? [list -from [get_ports $port]] : [list -from [get_clocks $clock] -to [get_ports $port]]}]
+  with_output_to_variable report [list report_checks {*}$through -path_delay max -digits 4]
   if {[string match "*No paths*" $report]} {
     puts "VIEWS $port none"
     continue
@@ -113,5 +114,17 @@ foreach {port clock direction} $ports {
     continue
   }
   puts "VIEWS $port [format %.4f [expr {($arrival - $launch) - ($required - $capture)}]]"
+}
+
+# fall of adc_rst_n through the model's closing arcs, with the drive and loads of the constraints
+if {$side eq "model"} {
+  foreach port $closing {
+    set path [lindex [find_timing_paths -unconstrained -fall_from [get_ports adc_rst_n] -to [get_ports $port] -group_path_count 1] 0]
+    if {$path eq ""} {
+      puts "VIEWS closing $port none"
+      continue
+    }
+    puts "VIEWS closing $port [format %.4f [sta::format_time [$path data_arrival_time] 4]]"
+  }
 }
 puts "VIEWS end"

@@ -127,6 +127,15 @@ needs = ["$build/handoff/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.s
          "$build/handoff_reference/timing/func/slow_1p08V_125C/sta.tsv", "$build/handoff_reference/timing/func/fast_1p32V_m40C/sta.tsv", "$build/handoff_reference/timing/shift/slow_1p08V_125C/sta.tsv", "$build/handoff_reference/timing/shift/fast_1p32V_m40C/sta.tsv"]
 
 [[fault]]
+name = "closing_arc_removed"
+build = "python3 tests/faults/closing_arc_removed.py $build/handoff/ical_top_slow_1p08V_125C.lib"
+command = "make check_views VARIANT=$variant"
+says = "FAIL  slow: closing fall of adc_rst_n to seq_rsp_valid"
+release = true
+needs = ["$build/handoff/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef", "$build/handoff/ical_top_fast_1p32V_m40C.spef", "$build/final/ical_top.def",
+         "$build/handoff_reference/timing/func/slow_1p08V_125C/sta.tsv", "$build/handoff_reference/timing/func/fast_1p32V_m40C/sta.tsv", "$build/handoff_reference/timing/shift/slow_1p08V_125C/sta.tsv", "$build/handoff_reference/timing/shift/fast_1p32V_m40C/sta.tsv"]
+
+[[fault]]
 name = "handoff_sdc_sources_helper"
 build = "python3 tests/faults/handoff_sdc_sources_helper.py $build/handoff/ical_top_func.sdc"
 command = "make check_views VARIANT=$variant"
