@@ -107,6 +107,12 @@ for line in section("NETS").split("\n"):
         nets[name].extend(re.findall(r"\( (\S+) (\S+) \)", line))
 for pins in nets.values():
     pins[:] = [(instance.replace("\\", ""), pin) for instance, pin in pins]
+port_buffer = [instance for instance, pin in nets.get("adc_rst_n", []) if instance != "PIN"]
+closing_loads = {}
+for pins in nets.values():
+    driver = [instance for instance, pin in pins if pin == "X" and (instance in port_buffer or instance.startswith("closing_repeater"))]
+    if driver:
+        closing_loads[driver[0]] = [instance for instance, pin in pins if instance != driver[0]]
 
 # units
 groups = [
@@ -240,6 +246,12 @@ for found in raw_nets:
 if not tap_cells:
     fail(f"no clock_tap_* nets driven by the trunk in {def_file}")
 print(f"pictures: {len(trunk_cells)} trunk buffers, {len(tap_cells)} taps")
+
+# the raw adc_rst_n net's port buffer and repeaters, and their loads
+closing_cells = {name: cells[name][1] for name in closing_loads}
+closing_links = [(centre(cells[driver][1]), centre(cells[load][1]))
+                 for driver, loads in closing_loads.items() for load in loads if load in cells]
+print(f"pictures: {len(closing_cells)} cells on the raw adc_rst_n chains")
 
 # supply shapes: TopMetal1 and Metal5 wires of VDD and VSS, and the taps
 supply = []
@@ -375,6 +387,8 @@ picture = Picture()
 tap_ring = picture.layer(0x000000)
 trunk_layer = picture.layer(0xd62728, 0x000000, 0, 1)
 trunk_wire = picture.layer(0xd62728)
+closing_layer = picture.layer(0x17becf, 0x000000, 0, 1)
+closing_wire = picture.layer(0x17becf)
 macro_frame = picture.layer(0xffffff, 0x000000, 1, 3)
 outline = picture.layer(0xffffff, 0x606060, 1, 2)
 spare_ring = picture.layer(0x000000)
@@ -412,6 +426,13 @@ for name, box in macros.items():
     picture.box(macro_frame, box)
     picture.text(short_name(name), box[0] + 8.0, (box[1] + box[3]) / 2 - 11.0, 22.0, fit=box[2] - box[0] - 16.0)
 
+# the raw reset's chains, drawn like the trunk
+for start, end in closing_links:
+    picture.path(closing_wire, [start, (end[0], start[1]), end], 4.0)
+for name, box in closing_cells.items():
+    x, y = centre(box)
+    picture.box(closing_layer, (x - 8.0, y - 8.0, x + 8.0, y + 8.0))
+
 # trunk buffers are drawn larger than they are, to be seen at this scale
 for start, end in trunk_links:
     picture.path(trunk_wire, [start, (end[0], start[1]), end], 5.0)
@@ -438,6 +459,10 @@ picture.text(f"adc_clk trunk, {len(trunk_cells)} buffers", legend_x + 65.0, y + 
 y -= 42.0
 picture.ring(tap_ring, legend_x + 25.0, y + 13.0, 20.0, 5.0)
 picture.text("trunk tap, named by region", legend_x + 65.0, y + 2.0, 22.0)
+y -= 40.0
+picture.path(closing_wire, [(legend_x, y + 13.0), (legend_x + 50.0, y + 13.0)], 4.0)
+picture.box(closing_layer, (legend_x + 17.0, y + 5.0, legend_x + 33.0, y + 21.0))
+picture.text(f"adc_rst_n port buffer and repeaters, {len(closing_cells)} cells", legend_x + 65.0, y + 2.0, 22.0)
 y -= 42.0
 picture.ring(spare_ring, legend_x + 25.0, y + 13.0, 18.0, 6.0)
 picture.text(f"spare cluster, {len(spare_clusters)} of them", legend_x + 65.0, y + 2.0, 22.0)
