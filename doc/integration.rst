@@ -60,6 +60,19 @@ clock-to-output arcs do not, so the chip derates them as it derates any cell del
 models leave out the path exceptions that end at a clock, which are the bounds between the
 two clocks. The view check below shows that no port's timing depends on them.
 
+From release 1.5 on, each model also carries the arcs from the fall of ``adc_rst_n`` to
+``seq_cmd_ready`` and ``seq_rsp_valid`` (early and late, fall only), so that the chip can
+time the port's closing (see Resets). These arcs run through clear pins, which the timer
+leaves out unless its clear arcs are turned on. A model written with them on would also
+carry arcs from both resets to every other output and would let the synchronizers' outputs
+fall at a clock edge, which lengthens the clock-to-output falls (``cor_valid`` from 1.356 to
+3.289 ns in the fast model). The session therefore copies only the two closing arcs from
+such a second model into the model. The chip should not turn on clear arcs when it loads the
+models. The two arcs are ordinary arcs in the models, so a chip path from the register that
+drives ``adc_rst_n`` through them to a register that samples ``seq_cmd_ready`` or
+``seq_rsp_valid`` is timed like any data path: it is real, and the chip times or excepts it
+as it does its own reset assertion paths.
+
 The hand-off constraints hold the clocks, cases, drivers, loads and port budgets of the
 specification, and source no file. The block's own constraints take each clock's port
 budgets from the mean clock arrival at its registers, which differs by corner. A chip
@@ -74,7 +87,8 @@ against that specification's pin table, the taps and the obstructions. At each c
 setup time of every input and the clock-to-output of every output of the model with the
 routed block's own timing. The block is timed from the netlist with that corner's
 parasitics and the functional constraints, with no clock uncertainty and zero port delays.
-A model's figure must lie within 2% or 10 ps of the block's, whichever is larger. The check
+A model's figure must lie within 2% or 10 ps of the block's, whichever is larger, and so
+must each closing arc against the project's closing check at the same corner. The check
 then loads each hand-off SDC in the router and in the timer with no sign-off helper
 defined. Every port delay must equal sign-off's, each with a reference pin that is a
 register clock pin of its clock, and every port's setup and hold slack at each corner must
@@ -279,7 +293,7 @@ findings R25 and R42). Closing times are at the slow corner with a 10 fF load.
    * - Behaviour
      - Releases 1.0 to 1.2
      - Release 1.3
-     - Release 1.4
+     - Releases 1.4 and 1.5
    * - ``seq_cmd_ready`` and ``seq_rsp_valid`` after the fall
      - can stay 1 for up to four ``seq_clk`` edges
      - 0 within 3 ns in the block, and 3.041 ns in the derivative
@@ -295,7 +309,12 @@ findings R25 and R42). Closing times are at the slow corner with a 10 fF load.
    * - closing, sign-off's slow-corner parasitics
      - not applicable
      - 2.569 ns block, 3.041 ns derivative
-     - 2.579 ns block, 2.082 ns derivative
+     - release 1.4: 2.579 ns block, 2.082 ns derivative; release 1.5: 2.556 ns block,
+       2.278 ns derivative
+   * - closing arcs in the timing models
+     - none
+     - none
+     - release 1.5 only, both corners
    * - spare cells in use
      - none
      - five in each layout
@@ -312,6 +331,35 @@ In release 1.4 the ``adc_rst_n`` pin drives an ``sg13g2_buf_16`` input buffer, w
 the raw reset net to both reset synchronizers with no repair buffer on the way to the port's
 synchronizer. In the block the ``adc_clk`` reset synchronizer ``u_adc_reset`` is fixed
 beside the pin, and in the derivative it is placed by the placer.
+
+In release 1.5 the input buffer drives chains of ``sg13g2_buf_16`` repeaters, named
+``closing_repeater*``, at most 400 um apart on a path that keeps 15 um from every SRAM, so
+that the layout tool's estimate of crosstalk flags no net ahead of a clear pin. That
+estimate is the layout tool's, not sign-off's, and no sign-off check judges crosstalk. The
+floorplan pictures draw the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - To ``u_adc_seq_reset`` and its bypass multiplexer
+     - To the ``adc_clk`` side
+     - Routed segments
+   * - block
+     - five repeaters over 2,117 um, from the input buffer
+     - ``_044761_`` (the ``adc_clk`` bypass) on a branch of the third segment;
+       ``u_adc_reset`` on a repair buffer beside the input buffer
+     - 346 to 383 um, and 643 um for the segment with the branch
+   * - derivative
+     - four repeaters over 1,952 um, from the input buffer
+     - two more repeaters from the last one, 806 um to ``u_adc_reset`` and ``_044761_``
+       in slice 0's channel
+     - 256 to 576 um
+
+The repeaters, their nets and the cells from ``stage2_q`` to the two output pins are held
+from the flow's later repairs, and those cells are sized for the closing (``sdfrbpq_2`` for
+``stage2_q`` and ``seq_rsp_valid`` in the block, ``mux2_2`` for the bypass, ``buf_4``
+output buffers). A chip-level ECO on these nets should keep the repeaters.
 
 Test
 ----
@@ -410,8 +458,10 @@ rebuilds the base layers of both layouts, so the synchronizer's registers are or
 cells on chain 8.
 
 Decap fills part of the free rows of every region, to twice the region's switched
-capacitance per cycle at the peak workload, and release 1.4 places it from the same region
-budgets as release 1.2. In release 1.2 the block held 458 pF of decap in oxide capacitance
+capacitance per cycle at the peak workload. Release 1.5 places it from budgets of 2.2 times
+the switched capacitance of its own netlist, and every region of both layouts holds 2.12
+to 2.22 times (508 pF in the block, 527 pF in the derivative). Release 1.4 placed it from
+the same region budgets as release 1.2. In release 1.2 the block held 458 pF of decap in oxide capacitance
 (11,437 cells, 124,597 um2) and the derivative 462 pF (11,317 cells, 125,413 um2), about
 340 pF under bias at 1.2 V, against a switched capacitance of about 232 pF a cycle. This is
 part of the chip's on-die decoupling and can be counted in its budget. It does not hold an
@@ -423,21 +473,20 @@ Open items
 - The netlist of release 1.4 holds 49,477 cells, 60% over the planned 31,000 and under the
   ceiling of 62,000. No branch filter length brings it near the estimate.
 - Skew correction near 0.45 of the aggregate rate is limited as described above (R23).
-- Release 1.4 closes the sequencer port within 3 ns of the fall of ``adc_rst_n`` (R25), as
-  release 1.3 does in the block (its derivative takes 3.041 ns), but a word can still pass
-  at the racing edge and is dropped (R42). Releases 1.0 to 1.2 take and drop words at the
-  first four edges after the fall.
-- In release 1.4 the raw ``adc_rst_n`` net runs about 2 mm from its ``sg13g2_buf_16`` to the
-  port's synchronizer with no repeater. The layout tool's estimate of coupling from
-  switching neighbours gives up to 0.80 of the supply on it in the block, and no sign-off
-  check judges such noise. A glitch there could clear the port's synchronizer, and the same
-  net reaches the clear pins of ``u_adc_reset`` near its driver. The chip should keep
-  aggressors away from this net's route until a later layout adds repeaters.
-- The fall of ``adc_rst_n`` to the handshake outputs passes through clear arcs, which
-  sign-off does not time and the timing models do not carry, so the chip cannot time the
-  3 ns from the models (R48). The project's closing check times it on each final layout
-  with sign-off's slow-corner parasitics, which the hand-off keeps, and the section Resets
-  gives its figures.
+- Release 1.5 closes the sequencer port within 3 ns of the fall of ``adc_rst_n`` (R25), as
+  releases 1.4 and 1.3 do in the block (release 1.3's derivative takes 3.041 ns), but a
+  word can still pass at the racing edge and is dropped (R42). Releases 1.0 to 1.2 take and
+  drop words at the first four edges after the fall.
+- The repeaters of the raw ``adc_rst_n`` net lower the layout tool's crosstalk estimate
+  below its flag on every net ahead of a clear pin, but each passes on a glitch that
+  crosses its threshold, and no sign-off check judges such noise. A low glitch at the clear
+  pins of ``u_adc_seq_reset`` clears the port's synchronizer, so that ``seq_cmd_ready``
+  and ``seq_rsp_valid`` fall at once and stay low until two ``seq_clk`` edges later, and a
+  response in flight can be lost without a fall of ``adc_rst_n``. The chip should keep
+  strong aggressors off the chains' routes.
+- From release 1.5 on the timing models carry the two closing arcs (R48); the models of
+  releases 1.0 to 1.4 do not, and for those the project's closing check and the section
+  Resets give the figures.
 - Three mutants survive the testbench, which is held unchanged: a missing reset of
   ``u_estimator.operand_first`` that no port can show, the suppression of an interpolation
   when a clear meets the last write of a ``TABLE_WRITE`` in the same cycle, which the ports

@@ -1653,6 +1653,12 @@ global placement (the derivative's routing went from 110 to 146 tracks over). Wi
 stubs alone, sign-off's grid analysis of a trial derivative reads 28.3% of the LEF limit on
 VDD and 30.4% on VSS, and every tap carries current.
 
+That trial had plain fill in the bottom row east of the tap. The release layout has decap
+there, as release 1.4 had, and the row of decap cells carries 0.175 mA beside the bar
+again: 49.7% of the limit, within the 50% kept by 0.3 points. The wider stubs therefore
+cure little where the bottom row holds decap; keeping decap out of the rows beside the edge
+bars is the next step, and the item stays listed.
+
 Decap per region
 ~~~~~~~~~~~~~~~~
 

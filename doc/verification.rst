@@ -606,9 +606,10 @@ input, a report line or a tool run is missing or cannot be read. Runs go to
        release
    * - ``scripts/check_closing.tcl``
      - the fall of ``adc_rst_n`` to ``seq_cmd_ready`` and ``seq_rsp_valid`` at their output
-       pins, through the clear arcs, at the slow corner
-     - an arrival over 3 ns, a path that does not pass ``u_adc_seq_reset``, or a missing
-       input or path
+       pins, through the clear arcs, at the slow corner (and, for the view check, at the
+       fast corner)
+     - at the slow corner an arrival over 2.7 ns in ``make signoff`` (3 ns when run alone), a
+       path that does not pass ``u_adc_seq_reset``, or a missing input or path
 
 Clock tree
 ~~~~~~~~~~
@@ -681,8 +682,12 @@ a hand-off view), the slow libraries and the functional constraints with the clo
 propagated, and its clear arcs are turned on. It times the fall of ``adc_rst_n`` to each of
 the two output pins and prints the path. Only the two arrivals are judged, never a slack,
 because with clear arcs on every reset path reads as violated. ``make signoff`` runs the
-check on each final layout. The hand-off timing models carry no clear arc (review finding
-R48), so this check is the only timing of the port's closing.
+check on each final layout against the layout's 2.7 ns, the specification's 3 ns less
+0.3 ns. From release 1.5 on, the hand-off timing models carry the two arcs, and the view
+check runs this check at each corner with that corner's parasitics (the fast corner only
+measured) and requires each model arc, timed through the model with the constraints' drive
+and load, to lie within 2% or 10 ps of it. A missing arc, an arc outside that and a figure
+that the check cannot measure fail the view check.
 
 .. list-table::
    :header-rows: 1
@@ -691,14 +696,17 @@ R48), so this check is the only timing of the port's closing.
      - Release 1.3, its ECO stage's extraction
      - Release 1.3, sign-off's parasitics
      - Release 1.4
+     - Release 1.5
    * - block
      - 2.430 ns
      - 2.569 ns
      - 2.579 ns
+     - 2.556 ns
    * - derivative
      - 2.888 ns
      - 3.041 ns, over the 3 ns
      - 2.082 ns
+     - 2.278 ns
 
 Failing inputs
 ~~~~~~~~~~~~~~
@@ -709,9 +717,10 @@ trunk buffers downsized to ``sg13g2_buf_1`` in the netlist, the VSS strap neares
 middle cut from the DEF, the scan input of ``u_lane_1.sample_q[5]`` tied low, the enable of
 one table SRAM tied active, the reset of ``u_lane_0.active_offset[8]`` tied high,
 ``adc_chirp`` moved to Metal2 in the abstract, the slow model's clock-to-output of
-``cor_valid`` made 10% longer, and the wire into the clear pin of
+``cor_valid`` made 10% longer, the wire into the clear pin of
 ``u_adc_seq_reset.stage2_q`` made twenty times as resistive and three times as loaded in a
-copy of the slow parasitics. The scripts are in ``tests/faults``. Each check was also seen
+copy of the slow parasitics, and the slow model's arcs from ``adc_rst_n`` to
+``seq_rsp_valid`` removed. The scripts are in ``tests/faults``. Each check was also seen
 to fail on a bad input made by a flag:
 
 .. list-table::
