@@ -423,3 +423,48 @@ macros, in um2.
      - 110 after placement, 0 after detailed routing
      - 0
      - 986,669
+   * - trial-c6
+     - working tree of b2e0f71
+     - make placed gds of both layouts in the working tree, revision C (the run record "Release 1.5" gives runs 1 to 6)
+     - +0.751 / +0.753 (flow's extraction, block / derivative)
+     - 0
+     - +0.143 / +0.144 (flow's extraction)
+     - 487 (10 edges short) / 168 after placement, 0 after detailed routing
+     - not run
+     - 983,604 / 984,308
+   * - signoff-11
+     - b2e0f71
+     - make signoff of the block in a clean checkout: SIGNOFF PASS, 30 checks; own checks pass
+     - +0.721
+     - 0
+     - +0.140
+     - 487 after placement, 0 after detailed routing
+     - 0
+     - 983,604
+   * - compact-signoff-6
+     - b2e0f71
+     - make signoff VARIANT=compact in the same checkout: SIGNOFF PASS, 30 checks; own checks pass
+     - +0.595
+     - 0
+     - +0.143
+     - 168 after placement, 0 after detailed routing
+     - 0
+     - 984,308
+   * - release-1.5
+     - b2e0f71
+     - signoff run --release of the block, the same checkout and build: SIGNOFF PASS, 31 checks, eleven faults caught
+     - +0.721
+     - 0
+     - +0.140
+     - 487 after placement, 0 after detailed routing
+     - 0
+     - 983,604
+   * - compact-release-1.5
+     - b2e0f71
+     - signoff run --release of the derivative, the same checkout and build: SIGNOFF PASS, 31 checks, eleven faults caught
+     - +0.595
+     - 0
+     - +0.143
+     - 168 after placement, 0 after detailed routing
+     - 0
+     - 984,308

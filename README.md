@@ -13,20 +13,22 @@ for chips that carry several of them.
 |---|---|
 | ![layout](runs/ical_top.png) | ![compact layout](runs/ical_top-compact.png) |
 
-**Status: release 1.4, signed off.** Release 1.4 is commit bdb88d1. It is revision B of
-both layouts: the sequencer port's reset fix of release 1.3 (review finding R25) now sits in
-the RTL (`u_adc_seq_reset`), the base layers are rebuilt, and the block's routing
-congestion at the mouth of the west table column's lower channel (review finding K1) is
-fixed at its cause (the plan, "Revision B"). In one clean checkout, `make signoff` and
-`make signoff VARIANT=compact` each rebuilt their layout at commit 4dac1c9 and gave SIGNOFF
-PASS with the project's own checks passing. The checkout then moved to bdb88d1, which
-changes only documents and the damage of one fault entry, and `signoff run --release` of
-each configuration gave SIGNOFF PASS with all ten fault entries caught (the run record
-"Release 1.4"). `make signoff` itself was not repeated at bdb88d1. The items that remain
-open are listed below.
+**Status: release 1.5, signed off.** Release 1.5 is commit b2e0f71. It is revision C of
+both layouts (the plan, "Revision C"): the raw `adc_rst_n` net runs through chains of
+repeaters that the layout tool's crosstalk estimate no longer flags, the slow-stage repair
+mends the nets it lists, the hand-off timing models carry the closing arcs, the edge
+straps' stubs are widened and the decap budgets come from this netlist. In one clean
+checkout of b2e0f71, `make signoff` and `make signoff VARIANT=compact` each rebuilt their
+layout and gave SIGNOFF PASS with the project's own checks passing, and `signoff run
+--release` of each configuration gave SIGNOFF PASS with all eleven fault entries caught
+(the run record "Release 1.5"). The documents and records came after b2e0f71. Two kept
+figures are missed (shift-mode setup against release 1.4's, and global routing after
+placement), and the items that remain open are listed below.
 
 | Layout | release | routed netlist `ical_top.v`, SHA-256 | routed DEF `ical_top.def`, SHA-256 |
 |---|---|---|---|
+| block | 1.5 | 563046a29c718dc61706c86c15faf9888e4afd96804265152881ef2d91c23649 | 71e305a9fa716dc65900b48433f116129220c01ddb9423865a021a8e35e9d8bf |
+| compact derivative | 1.5 | 3b5b6129e9dfbff8cbd79ac86168a7789464d9a22770ef67dbc01f634c84cd1c | c647d00b44bf57e05fe079f82d7903e7d356e47f9eb1cf70399fa055f8ca7d61 |
 | block | 1.4 | 78cd174ad9a97f6040a0a6b6ba18102ea7fd644ad121a321221388e342786040 | 78a2d6507a8c67e09bfd394eb282cc68d248713772265256963601301a8709d5 |
 | compact derivative | 1.4 | 07312c5f9f69e1b2d6dcac32908e6188970e06325ad003bae3cb6e49375f270c | 8bd835d28cc4ac02814cf2318b3850c3ac8469e8b0cca6e47e75f746b0a6a4ba |
 | block | 1.3 | 04fd0f45074f08b36c096e63570043cd2c997452742dd3f64b4ab420f6bcecb3 | 172f47e787d2dfba0f405dc7521ce78c75f3f849ecfba895acf68962099018cc |
@@ -40,6 +42,7 @@ Earlier releases are built from their own commits, each in a clean checkout:
 | 1.1 | 7c3230b | `make signoff`, and `make signoff VARIANT=compact` for the derivative |
 | 1.2 | c636870 | `make signoff`, `make signoff VARIANT=compact` |
 | 1.3 | aa2cee2 | `make signoff`, `make signoff VARIANT=compact` (release 1.2's layouts rebuilt, then the ECO) |
+| 1.4 | bdb88d1 | `make signoff`, `make signoff VARIANT=compact` |
 
 The RTL was frozen at commit 91dab21 (the plan, "RTL freeze") and changed once since, for
 R25, at commit 4f59fa0. The testbench is release 1.3's, locked, and the test cases are
@@ -47,9 +50,11 @@ those of commit ef89dd8.
 
 ## Targets and results
 
-Figures of release 1.4 come from the sign-off runs of its layouts in a clean checkout of
-4dac1c9 and the project's checks on the same layouts (the run record "Release 1.4"), unless
-the last column names another source.
+Figures of release 1.5 come from the `make signoff` runs of its layouts in a clean checkout
+of b2e0f71 and the project's checks on the same layouts (the run record "Release 1.5"),
+unless the last column names another source. The global routing after placement (K1) comes
+from the same flow in the working tree, whose layouts the clean checkout rebuilt bit for
+bit (the same routed DEF hashes).
 
 ### Block
 
@@ -58,58 +63,63 @@ the last column names another source.
 | throughput | 4 samples per cycle, 470 MS/s | 4.0, 470 MS/s | testbench, sustained workload run |
 | latency, ADC input to downstream register | at most 13 cycles | 13 | testbench, every run |
 | estimate, last capture write to fold | under 3,500 cycles | 2,228 | testbench |
-| setup slack, slow corner, 250 ps uncertainty, 5% OCV | at least 0, and +0.5 ns kept | +0.784 ns (shift +10.341 ns) | sign-off |
-| hold slack, slow and fast corners, 50 ps | at least 0, and +0.1 ns kept at fast | +0.309 ns slow, +0.141 ns fast | sign-off |
-| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.788 ns slow, 1.239 ns fast | project clock-tree check |
-| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.442 ns slow, 0.220 ns fast | project clock-tree check |
-| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.35% (4.22 mV), VSS 0.32% (3.80 mV) | sign-off |
-| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 33% (Metal1 VSS rail, 0.331 mA/um) | project current-density check |
-| current per tap at the peak workload | at least 5% of its rail | 14.5% to 28.3% | project tap-current view |
-| peak-workload power | about 60 mW planned | 39.9 mW | sign-off |
+| setup slack, slow corner, 250 ps uncertainty, 5% OCV | at least 0, and +0.5 ns kept | +0.721 ns | sign-off |
+| shift-mode setup slack, slow corner | no worse than release 1.4's +10.341 ns less 0.3 ns | missed: +9.743 ns | sign-off |
+| hold slack, slow and fast corners, 50 ps | at least 0, and +0.1 ns kept at fast | +0.378 ns slow, +0.140 ns fast | sign-off |
+| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.793 ns slow, 1.257 ns fast | project clock-tree check |
+| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.336 ns slow, 0.192 ns fast | project clock-tree check |
+| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.38% (4.55 mV), VSS 0.31% (3.78 mV) | sign-off |
+| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 27% (Metal1 VSS rail, 0.272 mA/um) | project current-density check |
+| current per tap at the peak workload | at least 5% of its rail | 14.2% to 28.4% | project tap-current view |
+| peak-workload power | about 60 mW planned | 39.6 mW | sign-off |
 | die area | at most 2,976,000 um2 | 2,975,658 um2 (2,180.64 x 1,364.58 um) | sign-off |
 | starting utilization | 52% | 53.4% with spares | CI floorplan check |
 | size | about 31,000 cells | 49,477 | synthesis; see the plan, "Size and branch filter length" |
-| spare cells | 1% to 2% of the cell area, every cell within 500 um of a cluster, none in a channel mouth | 56 clusters, 1,232 cells, 1.78%, every cell within 493 um of one, none in a mouth, all unused | project spare check |
-| decap | twice each region's switched capacitance | 458 pF in 11,296 cells, 1.96 times 233 pF; table west 1.41, table east 1.70, north strip 1.90, south 1.91, trunk 1.95, lanes 2.00 | flow and `scripts/switched_capacitance.py` |
-| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst | missed: 33 pins, all in read-data nets of table slices 1 and 3, on paths 0.19 to 0.96 ns from the worst; none in shift | `scripts/slow_stages.tcl` |
-| global routing after placement (K1) | at most 850 tracks over, 297 in the west mouth, every edge free | 499, 141 in the west mouth, every edge free | router's final line, stage `9_route_global` |
+| spare cells | 1% to 2% of the cell area, every cell within 500 um of a cluster, none in a channel mouth | 56 clusters, 1,232 cells, 1.80%, every cell within 493 um of one, none in a mouth, all unused | project spare check |
+| decap | twice each region's switched capacitance | 508 pF in 12,407 cells, 2.20 times 231 pF; every region 2.12 (table east) to 2.22 (table west) | flow and `scripts/switched_capacitance.py` |
+| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst | none, in both modes | `scripts/slow_stages.tcl` |
+| global routing after placement (K1) | at most 850 tracks over, 297 in the west mouth, every edge free | missed: 487, 131 in the west mouth, 10 edges short of tracks | router's final line, stage `9_route_global` |
 | clock nets losing their rule in routing (GRT-0273) | none | none in any routing stage | routing logs |
 | line and branch coverage | 90% | 98.3%, 97.1% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off |
-| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.579 ns, slow corner, sign-off's parasitics | project closing check |
+| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.556 ns, slow corner, sign-off's parasitics | project closing check |
+| crosstalk estimate of the layout tool | no net ahead of a set or clear pin flagged after the final routing repair, no closing net flagged from the clock tree on | none in any stage | layout logs, run record |
 | DRC, LVS | no marker | clean, clean (DRC with the kit's extra rules) | sign-off |
 | scan chains | eight adc_clk chains within 10%, chain 8 no longer | 789 to 790, and 340; no SRAM enabled during shift | project scan-flush simulation |
-| hand-off views | models within 2% or 10 ps of the block | largest gap 1.1 ps | project view check |
-| hand-off constraints | load with no helper, port slacks within 10 ps of sign-off's | load with no helper, largest gap 5.4 ps | project view check |
+| hand-off views | models within 2% or 10 ps of the block, closing arcs within 2% or 10 ps of the closing check | largest gap 1.3 ps; closing arcs within 0.8 ps at both corners | project view check |
+| hand-off constraints | load with no helper, port slacks within 10 ps of sign-off's | load with no helper, largest gap 4.2 ps | project view check |
 
 ### Compact derivative
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | throughput, latency, estimate | as the block | 470 MS/s, 13 cycles, 2,228 cycles | testbench |
-| setup slack, slow corner | at least 0, and +0.5 ns kept | +0.577 ns (shift +10.110 ns) | sign-off |
-| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.371 ns slow, +0.143 ns fast | sign-off |
-| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.828 ns slow, 1.261 ns fast | project clock-tree check |
-| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.489 ns slow, 0.264 ns fast | project clock-tree check |
-| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.45% (5.37 mV), VSS 0.33% (3.99 mV) | sign-off |
-| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | missed: 50.5% (Metal1 VDD rail, 0.505 mA/um) | project current-density check |
-| current per tap at the peak workload | at least 5% of its rail | 14.1% to 28.8% | project tap-current view |
-| peak-workload power | about 60 mW planned | 41.3 mW | sign-off |
+| setup slack, slow corner | at least 0, and +0.5 ns kept | +0.595 ns | sign-off |
+| shift-mode setup slack, slow corner | no worse than release 1.4's +10.110 ns less 0.3 ns | missed: +9.378 ns | sign-off |
+| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.345 ns slow, +0.143 ns fast | sign-off |
+| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.708 ns slow, 1.206 ns fast | project clock-tree check |
+| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.389 ns slow, 0.213 ns fast | project clock-tree check |
+| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.44% (5.29 mV), VSS 0.32% (3.90 mV) | sign-off |
+| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 49.7% (Metal1 VDD rail, 0.497 mA/um), met by 0.3 points | project current-density check |
+| current per tap at the peak workload | at least 5% of its rail | 14.0% to 28.9% | project tap-current view |
+| peak-workload power | about 60 mW planned | 41.0 mW | sign-off |
 | die area | at most 2,380,000 um2 | 2,367,328 um2 (1,944.96 x 1,217.16 um) | sign-off goal |
 | starting utilization | 66% | 67.7% with spares | CI floorplan check |
 | size | about 31,000 cells | 49,477 (the block's netlist) | synthesis |
-| spare cells | as the block | 52 clusters, 1,144 cells, 1.66%, every cell within 375 um of one, none in a mouth, all unused | project spare check |
-| decap | twice each region's switched capacitance | 462 pF in 11,290 cells, 1.91 times 242 pF; table west 1.44, table east 1.74, north strip 1.93, lanes 1.95, trunk 1.94, south 2.04 | flow and `scripts/switched_capacitance.py` |
-| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst | missed: 20 pins; none in shift | `scripts/slow_stages.tcl` |
-| global routing after placement (K1) | at most release 1.2's 41 tracks, every edge free | missed: 110, every edge free | router's final line, stage `9_route_global` |
+| spare cells | as the block | 52 clusters, 1,144 cells, 1.67%, every cell within 375 um of one, none in a mouth, all unused | project spare check |
+| decap | twice each region's switched capacitance | 527 pF in 12,678 cells, 2.20 times 240 pF; every region 2.12 (clock trunk) to 2.22 (north strip) | flow and `scripts/switched_capacitance.py` |
+| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst | none in the functional mode | `scripts/slow_stages.tcl` |
+| global routing after placement (K1) | at most release 1.4's 110 tracks, every edge free | missed: 168, every edge free | router's final line, stage `9_route_global` |
 | clock nets losing their rule in routing (GRT-0273) | none | none in any routing stage | routing logs |
-| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.082 ns, slow corner, sign-off's parasitics | project closing check |
+| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.278 ns, slow corner, sign-off's parasitics | project closing check |
+| crosstalk estimate of the layout tool | as the block | none after the final routing repair, none on the closing path; other nets left after the clock tree (3) and routing (1) stages' repairs | layout logs, run record |
 | DRC, LVS | no marker | clean, clean (DRC with the kit's extra rules) | sign-off |
 | scan chains | as the block | 789 to 790, and 340; no SRAM enabled during shift | project scan-flush simulation |
-| hand-off views and constraints | as the block | models: largest gap 1.0 ps; constraints load with no helper, port slacks within 3.2 ps | project view check |
+| hand-off views and constraints | as the block | models: largest gap 1.0 ps, closing arcs within 3.1 ps; constraints load with no helper, port slacks within 0.8 ps | project view check |
 
-The run record "Release 1.4" compares both layouts with release 1.3 figure by figure and
-gives the K1 runs; the record "Release 1.3" gives the ECO's nets, spares and paths, and the
+The run record "Release 1.5" compares both layouts with release 1.4 figure by figure and
+gives the causes, trials and crosstalk figures of revision C; the record "Release 1.4" gives
+the K1 runs; the record "Release 1.3" gives the ECO's nets, spares and paths, and the
 record "Release 1.2" the decap of each region against its switched capacitance. The record
 "Compact derivative: outline trials" gives every outline that was tried for the derivative.
 
@@ -145,6 +155,30 @@ sign-off command, `signoff`, which judges every result.
 | `make pictures` | the layout, floorplan and grid pictures in `runs/`, named after the variant |
 
 `.ci/run` installs the system packages it uses and runs `make ci`.
+
+## Closed in release 1.5
+
+- The raw `adc_rst_n` net no longer carries a net that the layout tool's crosstalk estimate
+  flags: release 1.4 flagged it at 0.75 to 0.80 of the supply in the block and 0.68 to 0.77
+  in the derivative. The estimate follows wire length, so the net now runs through chains
+  of `sg13g2_buf_16` repeaters at most 400 um apart on a path round the SRAMs (five in the
+  block, six in the derivative), held from later repairs, and the cells from the
+  synchronizer to the pins are sized for the closing. The port closes in 2.556 ns (block)
+  and 2.278 ns (derivative), within the 2.7 ns kept, and no stage leaves a closing net
+  flagged. The estimate is the layout tool's, not sign-off's.
+- The slow-stage repair near the worst paths held the bus-bit nets that it listed, because
+  it compared the timer's names with the database's: no stage over 1 ns of slew remains
+  within 1 ns of the worst setup path in either layout (release 1.4: 33 and 20 pins).
+- The hand-off timing models carry the arcs from the fall of `adc_rst_n` to
+  `seq_cmd_ready` and `seq_rsp_valid` at both corners (R48), and the view check compares
+  them with the closing check (within 0.8 ps and 3.1 ps) and fails on a missing arc.
+- Decap budgets come from this netlist, and every region of both layouts holds 2.12 to
+  2.22 times its switched capacitance (release 1.4: 1.41 to 2.04).
+- The derivative's worst current density is 49.7% of the LEF limit (release 1.4: 50.5%),
+  within the 50% kept but only just (see the open items).
+- The plan's section "Revision C" was reviewed before the release layouts (findings R60
+  to R71), and the release's `make signoff` and `--release` runs were made at the release
+  commit.
 
 ## Closed in release 1.4
 
@@ -199,30 +233,35 @@ sign-off command, `signoff`, which judges every result.
   branch filters (review finding R23): two tones near 0.05 and 0.45 keep images at about
   -25 dBc in the model's closed loop.
 - A command word can still pass at the one `seq_clk` edge that comes less than 3 ns after
-  `adc_rst_n` falls, and is dropped (review finding R42). The fall reaches the handshake
-  pins through clear arcs, which sign-off does not time and the hand-off models do not
-  carry (R48); the project's closing check times them, and no simulation with delays
-  sweeps the fall.
-- The raw `adc_rst_n` net runs 2 mm from one `sg13g2_buf_16` to the port's synchronizer
-  and the bypass, with no repeater, for the closing's speed. The layout tool's estimate of
-  coupling from switching neighbours gives up to 0.80 of the supply on it in the block,
-  which no check of sign-off judges; a trial with double spacing on the net left it at
-  0.74 to 0.80. Repeaters of the largest buffer at a few points would cure it within the
-  closing's budget; that needs a new layout.
-- K1 in the derivative: its global routing after placement ends 110 tracks over, against
-  release 1.2's 41, every edge free, mostly single tracks in the die margins beside the table
-  rows. The best of its attempts was 38, on an outline one site wider than the derivative's,
-  which is not allowed (the run record "Release 1.4").
-- Stages over 1 ns of slew within 1 ns of the worst setup path remain, 33 pins in the block
-  and 20 in the derivative, in the block on table slices 1 and 3's read-data nets. The
-  slew repair near the worst paths took 177 nets at placement and 88 and 25 after routing in
-  the block, and left these; why it did not mend them was not established.
-- The derivative's worst current density is 50.5% of the LEF limit on a Metal1 VDD rail,
-  over the 50% kept since release 1.3 (within the specification's 70%).
-- The decap budgets are release 1.1's, so five regions of the block and five of the
-  derivative hold less than twice their switched capacitance (1.41 to 1.95), as in release
-  1.2. The budget is set by area, not by a droop target, and no dynamic drop analysis was
-  run (review finding R37).
+  `adc_rst_n` falls, and is dropped (review finding R42). Sign-off does not time the
+  clear arcs; the project's closing check and the models' closing arcs do, and no
+  simulation with delays sweeps the fall.
+- The raw `adc_rst_n` chains lower the estimate of crosstalk at every clear pin, but each
+  repeater passes on a glitch that crosses its threshold, the estimate's own threshold is
+  not known and no sign-off check judges crosstalk. A low glitch at the clear pins of
+  `u_adc_seq_reset` would drop both handshake outputs for two `seq_clk` edges (R65). No
+  testbench case forces such a glitch.
+- Shift-mode setup at the slow corner is +9.743 ns (block) and +9.378 ns (derivative),
+  0.598 and 0.732 ns below release 1.4's, against the 0.3 ns kept. The path is the
+  `adc_clk` reset tree behind the bypass multiplexer, which the repairs build as chains
+  of small buffers: in the block its deepest end moved from lane 0 (5.42 ns) to table slice
+  2 (6.00 ns), and in the derivative the multiplexer now hangs on the synchronizer's chain
+  and is reached after 1.25 ns. The shift constraints' 16 ns bound on paths from `adc_rst_n`
+  holds with over 9 ns to spare. A trial of the block with every fix read +9.732 ns.
+- K1: the block's global routing after placement ends 487 tracks over with 10 edges short
+  of tracks, in the 10 um die margin west of slice 1's odd SRAM, where slice 1's
+  write-data buffers below the SRAM reach its pins; the derivative ends 168 tracks over
+  (release 1.4: 110), again mostly in the die margins beside the lowest table SRAMs. Trials
+  with the same global placement ranged from 96 to 218 in the derivative and from 484 (every
+  edge free) to 487 in the block, with each change after placement (the run record
+  "Release 1.5").
+- The derivative's current density meets the 50% kept by 0.3 points. A trial read 28.3%,
+  but with plain fill in the bottom row east of the south-east tap; the release layout has
+  decap there, and that row of decap carries 0.175 mA beside the VDD edge bar as in release
+  1.4, which the wider stubs barely reduce. Keeping decap out of the rows beside the edge
+  bars would remove it; that needs a new layout.
+- The decap budget is set by area, at 2.2 times each region's switched capacitance, not by
+  a droop target, and no dynamic drop analysis was run (review finding R37).
 - Three mutants survive the locked testbench: a missing reset that no port can show, the
   suppression of an interpolation when a clear meets a `TABLE_WRITE`'s last write in the
   same cycle, which the ports cannot place, and a table grant delayed by one cycle after a
