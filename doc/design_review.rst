@@ -426,8 +426,9 @@ yet.
        hand-off timing models carry no arc from ``adc_rst_n`` to the handshake outputs.
      - low
      - The integration notes give each behaviour with its releases and the 3 ns at a
-       10 fF load; the chip cannot time that arc from the models.
-     - none: the clear arcs are not timed by sign-off; the ECO stage reports them
+       10 fF load. From release 1.5 on, the models carry the two arcs at both corners.
+     - the view check, which compares each model arc with the closing check at the same
+       corner and fails on a missing arc; its fault entry ``closing_arc_removed``
    * - R49
      - Release 1.3's closing figures (2.430 and 2.888 ns) came from the ECO stage's own
        extraction. With sign-off's slow-corner parasitics the same layouts close in 2.569 ns
