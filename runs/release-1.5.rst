@@ -40,7 +40,12 @@ Documents and records came after that commit.
 
 Each ``make signoff`` rebuilt its layout from synthesis. The routed netlists and DEFs equal
 bit for bit those of the last trial in the working tree (run 6 below), whose global routing
-after placement gives the K1 figures. CI is recorded in the run table.
+after placement gives the K1 figures. CI (``.ci/run``, which runs ``make ci``) passed in
+4 min 26 s in a fresh clone of 5e93c39, the commit after these records, with an empty
+build folder and HOME; it covers the lock, design, bench, coverage and mutants, both
+layouts through scan stitching with their floorplan, scan and spare checks and early
+sign-off, and the equivalence of the block's stitched netlist with the RTL (no difference
+found).
 
 The crosstalk estimate
 ----------------------
