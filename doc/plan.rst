@@ -1705,3 +1705,295 @@ Revision B's targets hold, with these changes:
    * - decap
      - at least twice each region's switched capacitance, budgets from the current netlist
      - as the block
+
+Speed grade 125 MHz
+-------------------
+
+The next chip runs its ADC at 500 MS/s aggregate, so release 1.6 adds a speed grade of the
+block, ``ical_top_125``, with the sample clock at 125 MHz (8.0 ns). The RTL, testbench,
+outline, macros, taps, layers and every other limit are the block's. The grade has its own
+netlist, synthesized against its own functional constraints, which
+``scripts/speed_grade.py`` writes from the block's with the period changed. Its testbench
+runs at 8.0 ns from its own design description, written by the same script. The same
+release gives every layout (block, derivative and grade) a designed ``adc_clk`` reset
+distribution and a design-wide slew limit (revision D).
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Block, 8.51 ns
+     - Grade, 8.0 ns
+   * - stage: period less the setup uncertainty
+     - 8.26 ns
+     - 7.75 ns
+   * - stage: logic and wire, after clock-to-output, setup, scan multiplexer and 5% OCV
+     - about 6.5 ns
+     - about 6.0 ns
+   * - SRAM read: left after the macro's 6.65 to 6.68 ns clock-to-output at the slow corner
+     - 1.58 ns
+     - 1.07 ns
+   * - west inputs (3.4 ns outside): wire and setup inside the block
+     - 4.86 ns
+     - 4.35 ns
+   * - east outputs (4.3 ns outside): clock-to-output and wire inside the block
+     - 3.96 ns
+     - 3.45 ns
+   * - ``temp_code`` (4.6 ns outside): inside the block
+     - 3.66 ns
+     - 3.15 ns
+   * - sequencer link on ``seq_clk``
+     - 12.5 ns clock, 5.6 ns outside
+     - unchanged
+   * - test ports, 40% of the period outside
+     - 3.40 ns
+     - 3.20 ns
+   * - reset bound (half the period) from ``adc_rst_n`` and ``seq_rst_n``
+     - 4.26 ns
+     - 4.00 ns
+   * - crossing bound (the shorter period)
+     - 8.51 ns
+     - 8.00 ns
+
+Scan shift stays at 25 MHz in every layout, so the shift constraints are the block's.
+
+Release 1.5 at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's routed block and derivative (commit b2e0f71) were timed by the sign-off
+timer's own sessions, one corner each, with their sign-off parasitics and the functional
+constraints at 8.0 ns. The same sessions at 8.51 ns give sign-off's figures exactly. No
+endpoint of either layout fails at 8.0 ns, in any class (setup, recovery, output, clock
+gate at the slow corner; hold, removal at the fast corner). Every ``adc_clk`` setup check
+loses exactly 0.51 ns, hold and removal do not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, slow corner, 8.0 ns
+     - Endpoints
+     - Block worst, ns
+     - Derivative worst, ns
+   * - register to register
+     - 12,552
+     - 0.211 (``u_lane_3``)
+     - 0.085 (``u_lane_2``)
+   * - SRAM to register
+     - 568
+     - 0.482
+     - 0.728
+   * - recovery at a clear pin
+     - 6,162
+     - 0.670
+     - 1.505
+   * - register to output port
+     - 101
+     - 0.956
+     - 0.963
+   * - input port to register
+     - 141
+     - 1.628
+     - 1.628
+   * - register to SRAM pin
+     - 696
+     - 1.704
+     - 0.786
+   * - clock-gate enable
+     - 67
+     - 2.868
+     - 2.210
+   * - hold at the fast corner, all classes
+     - 20,278
+     - 0.140
+     - 0.143
+
+The block's 20 worst setup paths are multiply and add chains of 31 to 42 cells in the
+lanes (``u_lane_3.exchange[17]`` to ``u_lane_3.c2[16]`` first, +0.211 ns, 36 cells, 0.026 ns
+of wire) and two reads of ``u_snapshot.u_sram_3``, whose clock-to-output is 95% of the path.
+No path is set by a wire. Only 20 endpoints of the block (52 of the derivative) lie within
+0.5 ns of failing. The grade's own synthesis and repairs at 8.0 ns therefore need no RTL
+change: synthesis met 8.0 ns by its layout estimate with 0.16 ns to spare (49,924 cells
+against the block's 49,489), and the repairs target the grade's period from placement on.
+
+The east outputs use 2.49 ns of their 3.45 ns inside the block (``cor_sample[7]``, slack
+0.956 ns). The launching register drives about 155 fF of wire, which gives it 1.02 ns of
+clock-to-output. The budget holds without change.
+
+The reset trees, at 8.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clear pins
+     - Recovery, slow
+     - Removal, fast
+     - Latest clear pin after the synchronizer
+   * - ``adc_clk``, from ``u_adc_reset.stage2_q``
+     - 6,060
+     - 0.670 / 1.505 ns
+     - 0.656 / 0.342 ns
+     - 6.20 / 5.24 ns
+   * - ``seq_clk``, from ``u_seq_reset.stage2_q``
+     - 96
+     - 9.89 / 10.05 ns
+     - 0.371 / 0.333 ns
+     - 1.65 / 1.44 ns
+   * - sequencer port, from ``u_adc_seq_reset.stage2_q``
+     - 2
+     - 10.81 / 10.92 ns
+     - 0.340 / 0.320 ns
+     - 0.80 / 0.59 ns
+
+(block / derivative). The block's ``adc_clk`` tree runs from the synchronizer through the
+scan bypass multiplexer ``_044761_`` and 33 buffers (3 ``sg13g2_buf_1``, 12 ``buf_2``, 7
+``buf_4``, 10 ``buf_8``, 1 ``buf_16``) to ``u_table.u_slice_2.write_q[46]``. The same tree
+sets the worst path of scan shift in both layouts (``adc_rst_n`` to a clear pin under the
+16 ns bound, +9.743 / +9.378 ns). It is the only class whose margin shrinks with the period
+by more than the period itself, and its cause is that the repairs build it: each repair
+splits the 6,060-pin net where it finds a violation, and later repairs lengthen the
+chains. The fix is the designed distribution below. The ``seq_clk`` tree (96 pins, 1.65 ns)
+and the sequencer port's two pins show no such fault and are left to the repairs.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The ``adc_clk`` reset is built as a structure of its own, in the placement stage ahead of
+the repairs, by ``flow/reset_tree.tcl``:
+
+- the scan bypass takes the synchronizer's output directly and stands beside it, and a
+  root stage (``sg13g2_buf_16``) stands beside the bypass;
+- the clear pins behind the bypass are found by walking the net through any buffers, and
+  are split first by band of the floorplan and by the SRAMs below them (so that the two
+  channels of a table column never share a group), then halved across the wider spread
+  into regions of at most 64 pins;
+- each region gets a stage (``sg13g2_buf_16``) at the centre of its pins, moved to the
+  nearest point clear of the SRAM halos, and a tree of ``sg13g2_buf_4`` below it, at most
+  eight pins a buffer;
+- the stages are joined to the root by chains of ``sg13g2_buf_16`` repeaters, at most
+  400 um apart, along paths that keep 15 um from every SRAM. A chain branches from the tap
+  that leaves the fewest repeaters to its stage, then the shortest way from the root; every
+  tap drives at most four loads and every chain has at least one repeater.
+
+The repairs took the levels below the stages apart into chains of small buffers in the
+first trial (4.4 ns to the latest pin), so the whole structure is held from the later
+repairs, like the clock trunk. A trunk repeater with four loads takes 0.15 to 0.26 ns at
+the slow corner. The farthest regions, in the east table column, lie about 3.1 mm from the
+root along the paths, about eight repeaters, so the latest clear pin is expected at about
+2.3 ns on extracted wires: 0.23 ns bypass, 0.17 ns root, 1.5 ns of trunk, 0.15 ns stage,
+0.18 ns leaf. A trial of the block measured 2.25 ns on the flow's extraction.
+
+``scripts/reset_tree.tcl`` (``make check_reset_tree``) checks every layout on its sign-off
+parasitics at the slow corner: every clear pin of the domain lies behind a region's stage,
+no ``sg13g2_buf_1`` or ``buf_2`` stands on the way to a stage, and the latest clear pin is
+within 3.0 ns of the synchronizer's output. Recovery and removal are sign-off's timing
+checks in every mode and corner. Shift mode is then set by another path, and must be at
+least release 1.4's figure (+10.341 ns block and grade, +10.110 ns derivative).
+
+Slew limit
+~~~~~~~~~~
+
+The constraints set no slew limit in release 1.5, so Liberty's 2.507 ns applies. The
+library's delay tables take the input slew at 0.641, 1.263 and 2.507 ns, and its setup and
+hold tables at 0.516, 1.263 and 2.507 ns, so above 1.263 ns every delay and check is
+interpolated over its coarsest step of 1.24 ns. The limit must therefore stay at or below
+1.263 ns at the slow corner, in every mode. Sign-off's maximum RC reads long nets some 5%
+heavier than the flow's extraction, so the limit is 5% below the index: 1.2 ns, which is
+also 15% of the grade's period. Both modes' constraints of every layout set it on the
+design, and sign-off's electrical check holds every pin to it.
+
+On release 1.5's layouts, 396 pins of the block and 1,010 of the derivative are over
+1.2 ns (909 and 1,784 over 1.0 ns), the same in both modes. None is driven by the reset
+trees, the ``scan_en`` tree or an SRAM: register outputs into long scan-chain wires (106 /
+461), logic gates (131 / 211) and other buffers (159 / 338). The repairs meet 1.2 ns
+everywhere, and their cost is judged at global routing after placement. Release 1.2's
+0.9 ns bound on every net added some 850 buffers to the block's west mouth. The slow-stage
+bound stays at 0.9 ns in the
+repairs and 1 ns in the check near the worst paths, which now runs in both modes of every
+layout (``make check_slow_stages``).
+
+Placement of the lower table channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table channel (100 um by 784 um in the block) opens only at its mouth, and at the west
+or east die margin. The first trial of the grade through global routing overflowed by
+2,786 tracks on 1,006 short edges, 995 of them in the mouth of slice 1's channel: its
+timing-driven placement at 8.0 ns put 2,040 cells in that channel against the block's
+1,430, and 649 nets then had to leave through 428 tracks. Global placement therefore holds
+the whole of each lower channel (slices 1 and 3) at 42% density, about the block's own
+share of cells (0.60 times 1,430 / 2,040), besides the mouth screens. With it the grade's
+global routing after placement ends at 2 tracks over on 2 edges, and the block's at 12 on
+12 (release 1.5: 476 by the final line). The derivative's channels are 190 um wide and
+need neither.
+
+Release 1.5's record read the block's 10 short edges from the last iteration's line of the
+global router. Its final line, which describes the routes that are kept, had every edge
+with free tracks. The short edges of that iteration lay over slice 1's odd SRAM and
+belonged to one scan hop, pushed out of the full die margin west of the SRAM by one
+slow-stage repair buffer. The margin's 43 vertical tracks carry slice 1's 32 write-data
+nets round the SRAM's west end in every release. Targets read the final line.
+
+Decap beside the edge bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 met the derivative's current density by 0.3 points, and the worst Metal1 rail
+was the row of decap beside the VDD edge bar (a trial with plain fill there read 28.3%).
+Decap therefore stays out of the first and last row of the core in every layout.
+
+Power and grid at 125 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the sample clock, so release 1.5's block at 125 MHz would draw
+about 42.1 mW (39.55 mW at 117.5 MHz), and its static drop and rail currents scale alike:
+0.40% of drop on VDD, a worst current density of about 29% of the LEF limit, and 9.9 mA
+(12.4 mA at 1.25 times the peak) through the busiest tap, the south VDD tap at 1,620 um,
+which carries 27% of its rail. The grade's limits are the block's, at 1.25 times its own
+peak power at 125 MHz. The switched capacitance P / (V^2 f) does not change with the clock,
+so the grade starts from the block's decap budget and takes its own from its first power
+run at 125 MHz.
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Grade
+     - Block and derivative
+   * - functional setup, slow corner
+     - at least +0.25 ns
+     - at least +0.5 ns
+   * - hold, fast corner
+     - at least +0.1 ns
+     - as the grade
+   * - ``adc_clk`` reset
+     - every clear pin within 3.0 ns of the synchronizer at the slow corner, no
+       ``buf_1`` or ``buf_2`` before a region's stage
+     - as the grade
+   * - scan shift setup
+     - at least +10.341 ns, or the path that sets it recorded
+     - +10.341 ns block, +10.110 ns derivative
+   * - slew
+     - at most 1.2 ns everywhere; no stage over 1 ns within 1 ns of the worst setup path,
+       both modes
+     - as the grade
+   * - insertion and skew over all sinks
+     - at most 2.9 and 0.5 ns
+     - as the grade
+   * - static drop, current density, taps
+     - at most 0.5% a rail, at most 50% of the LEF limit, every tap at least 5% of its rail
+     - as the grade
+   * - closing, crosstalk, models
+     - release 1.5's targets
+     - as the grade
+   * - global routing after placement, final line
+     - every edge with free tracks
+     - as the grade
+   * - spares and decap
+     - release 1.5's targets, decap at least twice each region's switched capacitance at
+       125 MHz
+     - release 1.5's targets
