@@ -24,6 +24,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports cor_*]
 
+# slew limit on every net; the library's tables step from 1.263 to 2.507 ns, and the
+# limit keeps 5% below that index for the sign-off extraction's heavier wires
+set_max_transition 1.2 [current_design]
+
 source /opt/signoff/sdc.tcl
 set adc [at_mean_arrival adc_clk]
 set seq [at_mean_arrival seq_clk]

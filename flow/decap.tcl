@@ -24,7 +24,7 @@ proc decap_region {x y trunk_boxes bands} {
 }
 
 proc place_decap {} {
-  global decap_cells decap_budget_pf decap_share decap_macro_clearance decap_trunk_reach
+  global decap_cells decap_budget_pf decap_share decap_macro_clearance decap_trunk_reach decap_bar_rows
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set bands [macro_bands]
@@ -48,6 +48,13 @@ proc place_decap {} {
     }
   }
 
+  # the rows beside the edge bars keep plain fill too: the rail current of decap there
+  # decided the derivative's current density
+  set core [$block getCoreArea]
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+  set bar_low [expr {[$core yMin] / $dbu + $decap_bar_rows * $row_height}]
+  set bar_high [expr {[$core yMax] / $dbu - $decap_bar_rows * $row_height}]
+
   # gaps beside the SRAMs keep plain fill, where the pins' wires crowd Metal1
   set candidates {}
   set removed 0
@@ -68,7 +75,7 @@ proc place_decap {} {
         break
       }
     }
-    if {$near_macro} {
+    if {$near_macro || $y < $bar_low || $y > $bar_high} {
       odb::dbInst_destroy $inst
       incr removed
       continue

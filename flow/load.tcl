@@ -24,6 +24,12 @@ proc read_libraries {{only {}}} {
 proc read_constraints {} {
   global func_sdc platform_dir dont_use_cells
   read_checked_sdc $func_sdc
+  set handle [open $func_sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> ::design_slew]} {
+    flow_fail "$func_sdc sets no slew limit on the design"
+  }
   # scan_en stays free in the layout, so that its buffer tree is sized and the
   # shift paths get their hold repair; sign-off holds it by mode
   unset_case_analysis [get_ports scan_en]
@@ -92,7 +98,7 @@ proc channel_mouths {} {
 }
 
 # a slew bound on some nets alone: every other net is held for that one repair, and
-# Liberty's limits hold again after it
+# the constraints' limit holds again after it
 proc repair_slew_of {nets slew} {
   set block [ord::get_db_block]
   set held {}
@@ -103,7 +109,7 @@ proc repair_slew_of {nets slew} {
   }
   set_max_transition $slew [current_design]
   repair_design
-  set_max_transition 1000 [current_design]
+  set_max_transition $::design_slew [current_design]
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -127,7 +133,7 @@ proc repair_slow_stages {window} {
   set worst [worst_clock_slack]
   set_max_transition $slow_stage_slew [current_design]
   with_output_to_variable report { report_check_types -max_slew -violators -digits 4 }
-  set_max_transition 1000 [current_design]
+  set_max_transition $::design_slew [current_design]
   set nets {}
   set over 0
   foreach line [split $report \n] {
@@ -216,7 +222,7 @@ proc build_closing_net {} {
       lassign [instance_centre [$iterm getInst]] x y
       set centre [list [expr {[lindex $centre 0] + $x / [llength $members]}] [expr {[lindex $centre 1] + $y / [llength $members]}]]
     }
-    lappend groups $centre $members
+    lappend groups [free_point {*}$centre] $members
     set far $rest
   }
 
@@ -244,19 +250,12 @@ proc build_closing_net {} {
       }
     }
     set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set length [path_length $route]
-    set count [expr {max(0, int(ceil($length / $closing_segment)) - 1)}]
-    set chain {}
-    for {set k $count} {$k >= 1} {incr k -1} {
-      set place [point_along $route [expr {$length * $k / ($count + 1)}]]
-      set repeater [$block findInst [get_full_name [insert_buffer -buffer_cell $closing_repeater -load_pins $loads \
-        -location $place -buffer_name closing_repeater -net_name closing_net]]]
-      lappend held $repeater
-      set chain [linsert $chain 0 [concat $place [[$repeater findITerm X] getNet]]]
-      set loads [get_pins [$repeater getName]/A]
+    set chain [repeaters_along $route $loads $closing_repeater $closing_segment closing]
+    foreach link $chain {
+      lappend held [lindex $link 3]
     }
     set taps [concat $taps $chain]
-    puts [format "closing: %d repeaters over %.0f um to %d loads at %.1f %.1f" $count $length \
+    puts [format "closing: %d repeaters over %.0f um to %d loads at %.1f %.1f" [llength $chain] [path_length $route] \
       [llength $iterms] {*}$target]
   }
   foreach inst $held {
@@ -268,14 +267,31 @@ proc build_closing_net {} {
   report_checks -from [get_ports adc_rst_n] -to $synchronizer -digits 3
 }
 
+# repeaters no farther apart than the segment along a route, driving the loads at its end;
+# each link is its place, output net and instance, nearest the route's start first
+proc repeaters_along {route loads cell segment name {least 0}} {
+  set block [ord::get_db_block]
+  set length [path_length $route]
+  set count [expr {max($least, int(ceil($length / $segment)) - 1)}]
+  set chain {}
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set place [point_along $route [expr {$length * $k / ($count + 1)}]]
+    set repeater [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
+      -location $place -buffer_name ${name}_repeater -net_name ${name}_net]]]
+    set chain [linsert $chain 0 [concat $place [[$repeater findITerm X] getNet] $repeater]]
+    set loads [get_pins [$repeater getName]/A]
+  }
+  return $chain
+}
+
 proc instance_centre {inst} {
   set box [$inst getBBox]
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
 }
 
-# shortest Manhattan path on a grid that keeps a halo round every macro
-proc macro_free_path {from to} {
+# the grid of macro_free_path: cells inside a macro, and cells within its halo
+proc macro_grid {} {
   global closing_grid closing_halo
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -302,6 +318,31 @@ proc macro_free_path {from to} {
       }
     }
   }
+  list $columns $rows $blocked $inside
+}
+
+# the nearest grid point outside every macro's halo
+proc free_point {x y} {
+  global closing_grid
+  lassign [macro_grid] columns rows blocked
+  set c0 [expr {int(round($x / $closing_grid))}]
+  set r0 [expr {int(round($y / $closing_grid))}]
+  for {set ring 0} {$ring < $columns} {incr ring} {
+    set best {}
+    for {set c [expr {$c0 - $ring}]} {$c <= $c0 + $ring} {incr c} {
+      foreach r [list [expr {$r0 - $ring + abs($c - $c0)}] [expr {$r0 + $ring - abs($c - $c0)}]] {
+        if {$c < 0 || $r < 0 || $c >= $columns || $r >= $rows || [dict exists $blocked $c,$r]} continue
+        return [list [expr {$c * $closing_grid}] [expr {$r * $closing_grid}]]
+      }
+    }
+  }
+  flow_fail "no free point near $x $y"
+}
+
+# shortest Manhattan path on a grid that keeps a halo round every macro
+proc macro_free_path {from to} {
+  global closing_grid closing_halo
+  lassign [macro_grid] columns rows blocked inside
   # the ends may lie in a macro's halo, inside a channel
   set start [lmap value $from {expr {int(round($value / $closing_grid))}}]
   set goal [lmap value $to {expr {int(round($value / $closing_grid))}}]

@@ -1,6 +1,10 @@
 source flow/load.tcl
+source flow/reset_tree.tcl
 load_stage 7_scan_chains
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the adc_clk reset distribution, ahead of the repairs below its stages
+build_reset_tree
 
 # a buffer at every switching port, then fan-out and slew, scan_en's buffer
 # tree among them

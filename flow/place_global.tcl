@@ -57,6 +57,15 @@ foreach slice $mouth_screens {
   lappend screens $screen
 }
 
+# and a lower density over whole channels, whose only way out for the wires is the mouth
+foreach slice $channel_screens {
+  lassign [dict get $mouths $slice] - y0 - y1
+  set even [[$block findInst u_table.u_slice_$slice.u_even.u_macro] getBBox]
+  set screen [odb::dbBlockage_create $block [$even xMin] $y0 [$even xMax] $y1]
+  $screen setMaxDensity $channel_screen_density
+  lappend screens $screen
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # the screens shape global placement alone; legalization would empty the mouths

@@ -83,6 +83,8 @@ set reset_synchronizer_inset 20.0
 set mouth_depth 170.0
 set mouth_screens {1 3}
 set mouth_screen_density 67
+set channel_screens {1 3}
+set channel_screen_density 42
 
 # a slew bound for the flow's repairs, only on nets of setup paths near the worst; the
 # window is wider at placement, whose slacks differ most from sign-off's
@@ -98,6 +100,19 @@ set closing_segment 400.0
 set closing_cluster 60.0
 set closing_grid 10.0
 set closing_halo 15.0
+
+# adc_clk reset: repeaters no farther apart than the segment from a root beside the
+# synchronizer to a stage in each region, and a tree below each stage
+set reset_root sg13g2_buf_16
+set reset_repeater sg13g2_buf_16
+set reset_segment 400.0
+set reset_stage sg13g2_buf_16
+set reset_region_size 64
+set reset_branch_buffer sg13g2_buf_8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_fanout 8
+# a trunk repeater drives few loads, which keeps each step short
+set reset_tap_fanout 4
 
 # power grid
 set supply_volts 1.2
@@ -204,12 +219,13 @@ set extracted_rounds 2
 set decap_share 0.6
 set decap_macro_clearance 10.0
 set decap_trunk_reach 15.0
+set decap_bar_rows 1
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 
-# a layout variant of the same netlist overrides some of the above
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+# a layout variant overrides some of the above; a speed grade has the block's layout
+if {[info exists ::env(FLOW_VARIANT)] && [file exists flow/variant_$::env(FLOW_VARIANT).tcl]} {
   source flow/variant_$::env(FLOW_VARIANT).tcl
 }

@@ -6,6 +6,7 @@ set table_channel 190.0
 # its channels have nearly twice the block's horizontal tracks, and its reset synchronizer
 # found its place without help
 set mouth_screens {}
+set channel_screens {}
 set reset_synchronizer_inset ""
 # lane logic in the table columns gets trees that detour round the SRAMs
 set clock_balance_estimate global_route
