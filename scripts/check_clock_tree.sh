@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
-# usage: scripts/check_clock_tree.sh [--tighten INSERTION SKEW] [NETLIST [SLOW_SPEF FAST_SPEF]]
+# usage: scripts/check_clock_tree.sh [--tighten INSERTION SKEW] [--func-sdc SDC] [NETLIST [SLOW_SPEF FAST_SPEF]]
 set -u -o pipefail
 
 # --tighten lowers both limits, to see the check fail on a layout that meets them
 if [[ ${1:-} == --tighten ]]; then
   export CHECK_TIGHTEN="$2 $3"
   shift 3
+fi
+# a speed grade's functional constraints
+export CHECK_FUNC_SDC=${FLOW_SDC:-constraints/ical_top_func.sdc}
+if [[ ${1:-} == --func-sdc ]]; then
+  CHECK_FUNC_SDC=$2
+  shift 2
 fi
 
 netlist=${1:-build/ical_top/final/ical_top.v}

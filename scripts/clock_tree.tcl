@@ -25,7 +25,7 @@ foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
 read_verilog $netlist
 link_design ical_top
 read_spef $spef
-read_sdc constraints/ical_top_$mode.sdc
+read_sdc [expr {$mode eq "func" ? $::env(CHECK_FUNC_SDC) : "constraints/ical_top_shift.sdc"}]
 set_propagated_clock [all_clocks]
 
 set failures {}

@@ -63,4 +63,8 @@ foreach {pin slew} $pins {
   }
 }
 puts "SLOW_STAGES $near pins over $limit ns on paths within $window ns of the worst"
-puts "SLOW_STAGES end"
+if {$near} {
+  puts "SLOW_STAGES FAIL"
+  exit 1
+}
+puts "SLOW_STAGES PASS"

@@ -12,7 +12,6 @@ import re
 import sys
 
 SUPPLY_V = 1.2
-CLOCK_HZ = 117.5e6
 TABLE_SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SNAPSHOT_SRAM = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 REGIONS = ["table_west", "north_strip", "table_east", "lanes", "south", "clock_trunk"]
@@ -169,6 +168,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--power", required=True)
     parser.add_argument("--ratio", type=float)
+    parser.add_argument("--clock-mhz", type=float, default=117.5, help="the sample clock of the power run")
     parser.add_argument("--tcl")
     parser.add_argument("--label", help="what the layout and power are, for the generated file")
     parser.add_argument("--biased", action="store_true", help="also simulate sg13g2_decap_8 under bias")
@@ -217,7 +217,7 @@ def main():
                 region["spare_area"] += width * height
 
     def switched_pf(mw):
-        return mw * 1e-3 / (SUPPLY_V ** 2 * CLOCK_HZ) * 1e12
+        return mw * 1e-3 / (SUPPLY_V ** 2 * args.clock_mhz * 1e6) * 1e12
 
     for cell, value in sorted(decap_ff.items()):
         print(f"{cell}: {value:.1f} fF, {value / (sizes[cell][0] * sizes[cell][1]):.2f} fF/um2")

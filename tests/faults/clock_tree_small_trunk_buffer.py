@@ -1,4 +1,4 @@
-# deliberate test fault: the buffers of the adc_clk trunk are swapped for the smallest buffer
+# deliberate test fault: the buffers of a trunk (adc_clk's, or those named) are swapped for the smallest buffer
 import fnmatch
 import os
 import re

@@ -1,0 +1,111 @@
+set netlist $::env(CHECK_NETLIST)
+set spef $::env(CHECK_SPEF)
+set sdc $::env(CHECK_SDC)
+# a test may tighten the bound, never loosen it
+set bound 3.0
+if {[info exists ::env(CHECK_TIGHTEN)]} {
+  set bound [expr {min($bound, $::env(CHECK_TIGHTEN))}]
+}
+
+set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+  read_liberty $lib_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_verilog $netlist
+link_design ical_top
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set failures {}
+
+# the synchronizer and the scan bypass behind it
+set sync [get_cells -quiet u_adc_reset.stage2_q*]
+if {[llength $sync] != 1} {
+  puts "FAIL no single u_adc_reset.stage2_q register"
+  exit 1
+}
+set origin [get_pins -of_objects $sync -filter "direction == output"]
+set bypass {}
+set queue [list $origin]
+while {[llength $queue]} {
+  set queue [lassign $queue driver]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set select [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == S"]]
+      if {[get_full_name $select] eq "test_mode"} {
+        lappend bypass $cell
+      }
+    }
+  }
+}
+if {[llength $bypass] != 1} {
+  puts "FAIL the synchronizer's output feeds no single scan bypass"
+  exit 1
+}
+
+# the distribution from the bypass: buffers up to each region's stage, then the tree
+set start [get_property $origin arrival_max_rise]
+set queue [list [list [get_pins -of_objects $bypass -filter "direction == output"] 0]]
+set stages 0
+set clears 0
+set outside 0
+set latest 0.0
+set latest_pin ""
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry driver below
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set stage [regexp {^reset_region_[0-9]+$} $name]
+      if {!$below && [regexp {^sg13g2_buf_[12]$} $master]} {
+        lappend failures "$name ($master) stands on the way to a region's stage"
+      }
+      incr stages $stage
+      lappend queue [list [get_pins -of_objects $cell -filter "direction == output"] [expr {$below || $stage}]]
+      continue
+    }
+    if {[get_property $pin lib_pin_name] ne "RESET_B"} {
+      lappend failures "[get_full_name $pin] ($master) is no clear pin"
+      continue
+    }
+    incr clears
+    if {!$below} {
+      incr outside
+    }
+    set arrival [expr {[get_property $pin arrival_max_rise] - $start}]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+  }
+}
+if {$clears == 0} {
+  lappend failures "no clear pin behind the bypass"
+}
+if {$outside} {
+  lappend failures "$outside clear pins reached without a region's stage"
+}
+puts [format "reset tree: %d clear pins behind %d region stages, the latest %s %.3f ns after the synchronizer's output (bound %.1f ns)" \
+  $clears $stages $latest_pin $latest $bound]
+if {$latest > $bound} {
+  lappend failures [format "%s is %.3f ns after the synchronizer's output, over %.1f ns" $latest_pin $latest $bound]
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "reset tree: FAIL"
+  exit 1
+}
+puts "reset tree: PASS"
