@@ -4,12 +4,19 @@ SHELL := bash
 
 DESIGN := ical_top
 
-# a layout variant of the same netlist, such as VARIANT=compact; none gives release 1.0
+# a layout variant: compact is the same netlist on a smaller outline, 125 the 125 MHz speed
+# grade, with a netlist of its own from its own functional constraints; none gives the block
 VARIANT ?=
+VARIANTS := compact 125
+GRADES := 125
+ifneq ($(filter-out $(VARIANTS),$(VARIANT)),)
+$(error VARIANT=$(VARIANT) is none of: $(VARIANTS))
+endif
+GRADE := $(filter $(GRADES),$(VARIANT))
 LAYOUT := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD := build/$(LAYOUT)
 
-SIGNOFF_NAME := $(DESIGN)$(if $(VARIANT),-$(VARIANT))
+SIGNOFF_NAME := $(if $(GRADE),$(LAYOUT),$(DESIGN)$(if $(VARIANT),-$(VARIANT)))
 HASHES := $(BUILD)/hash
 LOGS := $(BUILD)/logs
 export FLOW_VARIANT := $(VARIANT)
@@ -17,7 +24,7 @@ export FLOW_VARIANT := $(VARIANT)
 # each run of the flow uses four threads
 export FLOW_THREADS := 4
 export FLOW_BUILD := $(BUILD)
-export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+export FLOW_SDC := constraints/$(if $(GRADE),grade$(GRADE)/)$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 
 include tools/tools.mk
@@ -29,7 +36,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         clock_trunk cts hold route route_repair finish gds picture pictures handoff \
         early check_floorplan equivalence ci clean bench model function \
         check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares check_closing \
-        own_checks signoff FORCE
+        check_reset_tree check_slow_stages own_checks signoff grades FORCE
 
 all: placed
 
@@ -44,22 +51,23 @@ endef
 $(HASHES)/%.sha256: % FORCE
 	$(stamp)
 
-# the stamps of synthesis, which every variant shares
-ifneq ($(VARIANT),)
-build/$(DESIGN)/hash/%.sha256: % FORCE
+# synthesis, one netlist for the block and every variant of the same netlist, and one for
+# each speed grade
+SYNTH_ROOT := build/$(if $(GRADE),$(LAYOUT),$(DESIGN))
+ifneq ($(SYNTH_ROOT),$(BUILD))
+$(SYNTH_ROOT)/hash/%.sha256: % FORCE
 	$(stamp)
 endif
 
 hashed = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
 
-FLOW_COMMON := flow/settings.tcl $(if $(VARIANT),flow/variant_$(VARIANT).tcl) flow/load.tcl flow/checks.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl $(wildcard flow/variant_$(VARIANT).tcl) flow/load.tcl flow/checks.tcl $(FLOW_SDC)
 
-# synthesis, one netlist for every layout variant
-SYNTH := build/$(DESIGN)/synth
+SYNTH := $(SYNTH_ROOT)/synth
 NETLIST := $(SYNTH)/$(DESIGN).v
 export FLOW_NETLIST := $(NETLIST)
 
-$(NETLIST): $(addprefix build/$(DESIGN)/hash/,$(addsuffix .sha256,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
+$(NETLIST): $(addprefix $(SYNTH_ROOT)/hash/,$(addsuffix .sha256,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	@mkdir -p $(LOGS) $(SYNTH)
 	$(SYNTHESIZE) $(DESIGN) $(SYNTH) $(FLOW_SDC) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log
@@ -81,7 +89,7 @@ $(eval $(call stage,4_scan,scan_swap,$(BUILD)/3_pins.odb))
 $(eval $(call stage,5_power,power,$(BUILD)/4_scan.odb flow/power_edges.tcl))
 $(eval $(call stage,6_place_global,place_global,$(BUILD)/5_power.odb))
 $(eval $(call stage,7_scan_chains,scan_stitch,$(BUILD)/6_place_global.odb flow/spares.tcl))
-$(eval $(call stage,8_place_detail,place_detail,$(BUILD)/7_scan_chains.odb))
+$(eval $(call stage,8_place_detail,place_detail,$(BUILD)/7_scan_chains.odb flow/reset_tree.tcl))
 $(eval $(call stage,9_route_global,route_global,$(BUILD)/8_place_detail.odb))
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -152,11 +160,18 @@ equivalence: $(BUILD)/7_scan_chains.odb
 	  $(BUILD)/equivalence $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 
 # what CI runs: model checks, the function checks of sign-off, then the flow through global
-# placement with its own checks, for the block and its compact derivative
-ci: model function scan_chains check_floorplan equivalence early
+# placement with its own checks, for the block, its compact derivative and the speed grade,
+# whose testbench runs at its own period
+ci: model grades function scan_chains check_floorplan equivalence early
 ifeq ($(VARIANT),)
 	$(MAKE) VARIANT=compact scan_chains check_floorplan early
+	signoff run signoff/$(DESIGN)_125.toml --only lock,design,bench
+	$(MAKE) VARIANT=125 scan_chains check_floorplan early
 endif
+
+# the speed grades' constraints and design description follow the block's
+grades:
+	$(foreach grade,$(GRADES),python3 scripts/speed_grade.py $(grade) --check &&) true
 
 # reference model and its checks; the generated cases must match the committed ones
 model:
@@ -266,7 +281,26 @@ check_closing: $(FINAL).def
 	  CLOSING_SPEF=$(HANDOFF)/$(DESIGN)_$(filter $(CLOSING_CORNER)_%,$(HANDOFF_CORNERS)).spef \
 	  $(OPENROAD) -no_splash -exit scripts/check_closing.tcl 2>&1 | tee $(LOGS)/check_closing$(subst _slow,,_$(CLOSING_CORNER)).log
 
-own_checks: check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares check_closing
+STA ?= sta
+
+# the adc_clk reset distribution at the slow corner: every clear pin behind a region's stage,
+# within 3 ns of the synchronizer's output, and no smallest buffer on the way to a stage
+check_reset_tree:
+	@mkdir -p $(LOGS)
+	CHECK_NETLIST=$(FINAL).v CHECK_SPEF=$(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef CHECK_SDC=$(FLOW_SDC) \
+	  timeout 900 $(STA) -no_init -no_splash -exit scripts/reset_tree.tcl 2>&1 | tee $(LOGS)/check_reset_tree.log
+	@grep -q '^reset tree: PASS' $(LOGS)/check_reset_tree.log
+
+# stages over 1 ns of slew on setup paths within 1 ns of the worst, in each mode, on the
+# sign-off run's layout and parasitics with the hand-off constraints
+check_slow_stages:
+	@mkdir -p $(LOGS)
+	$(foreach mode,func shift,SLOW_STAGES_RUN=$(SIGNOFF_DIR) SLOW_STAGES_MODE=$(mode) SLOW_STAGES_SDC=$(HANDOFF)/$(DESIGN)_$(mode).sdc \
+	  timeout 900 $(OPENROAD) -no_splash -exit scripts/slow_stages.tcl 2>&1 | tee $(LOGS)/check_slow_stages_$(mode).log && \
+	  grep -q '^SLOW_STAGES PASS' $(LOGS)/check_slow_stages_$(mode).log &&) true
+
+own_checks: check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares check_closing \
+            check_reset_tree check_slow_stages
 
 # the whole sign-off run on the routed block, then the hand-off views from that run and the
 # project's own checks, which read the same run

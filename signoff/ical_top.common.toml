@@ -4,9 +4,13 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# the data slew limit that every mode's constraints set
+[timing]
+max_slew_ns = 1.2
+
 [[mode]]
 name = "func"
-sdc = ["constraints/ical_top_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -69,7 +73,7 @@ reason = "FIFO storage is read only at addresses that the synchronized write poi
 [[fault]]
 name = "clock_tree_small_trunk_buffers"
 build = "python3 tests/faults/clock_tree_small_trunk_buffer.py $build/final/ical_top.v"
-command = "scripts/check_clock_tree.sh $build/final/ical_top.v $build/handoff/ical_top_slow_1p08V_125C.spef $build/handoff/ical_top_fast_1p32V_m40C.spef"
+command = "scripts/check_clock_tree.sh --func-sdc $func_sdc $build/final/ical_top.v $build/handoff/ical_top_slow_1p08V_125C.spef $build/handoff/ical_top_fast_1p32V_m40C.spef"
 says = "adc_clk: insertion"
 release = true
 needs = ["$build/final/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef", "$build/handoff/ical_top_fast_1p32V_m40C.spef"]
@@ -159,3 +163,11 @@ command = "make check_closing VARIANT=$variant"
 says = "CLOSING FAIL the port closes"
 release = true
 needs = ["$build/final/ical_top.def", "$build/handoff/ical_top_slow_1p08V_125C.spef"]
+
+[[fault]]
+name = "reset_tree_small_repeaters"
+build = "python3 tests/faults/clock_tree_small_trunk_buffer.py $build/final/ical_top.v reset_trunk_repeater*"
+command = "make check_reset_tree VARIANT=$variant"
+says = "stands on the way to a region's stage"
+release = true
+needs = ["$build/final/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef"]

@@ -11,3 +11,4 @@ gds = "$build/final/ical_top.gds"
 [vars]
 build = "build/ical_top"
 variant = ""
+func_sdc = "constraints/ical_top_func.sdc"

@@ -12,6 +12,7 @@ gds = "$build/final/ical_top.gds"
 [vars]
 build = "build/ical_top_compact"
 variant = "compact"
+func_sdc = "constraints/ical_top_func.sdc"
 
 # 80% of release 1.0's die
 [[goal]]
