@@ -13,12 +13,37 @@ set core_y1 [expr {[$core yMax] / $dbu}]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($south_band_top + $north_band_bottom) / 2}]
 
+# the table slices by the middle of their channels; with table_regions_by_slice each
+# slice's channel is a region of its own, since the tree builder, which does not see the
+# SRAMs, otherwise joins sinks of two channels and its wires go round the SRAMs between them
+set slice_middles {}
+foreach slice {0 1 2 3} {
+  set even [[$block findInst u_table.u_slice_$slice.u_even.u_macro] getBBox]
+  set odd [[$block findInst u_table.u_slice_$slice.u_odd.u_macro] getBBox]
+  lappend slice_middles $slice [expr {([$even yMin] + [$odd yMax]) / 2 / $dbu}] [expr {[$even xMin] == [$core xMin]}]
+}
+proc table_region {side y} {
+  global slice_middles table_regions_by_slice
+  if {!$table_regions_by_slice} {
+    return table_$side
+  }
+  set best {}
+  foreach {slice middle west} $slice_middles {
+    if {$west != ($side eq "west")} continue
+    if {$best eq "" || abs($y - $middle) < abs($y - $best_middle)} {
+      set best $slice
+      set best_middle $middle
+    }
+  }
+  return table_${side}_$best
+}
+
 # regions of the sample clock's sinks
 proc region_of {x y} {
   global table_west table_east north_band_bottom south_band_top south_channel centre_x
   if {$y >= $north_band_bottom} {
-    if {$x <= $table_west} { return table_west }
-    if {$x >= $table_east} { return table_east }
+    if {$x <= $table_west} { return [table_region west $y] }
+    if {$x >= $table_east} { return [table_region east $y] }
     return north_strip
   }
   if {$y <= $south_band_top + $south_channel} { return south }
@@ -49,8 +74,8 @@ proc tap_point {region sinks} {
   }
   set x [expr {$x / [llength $sinks]}]
   set y [expr {$y / [llength $sinks]}]
-  if {$region eq "table_west"} { set x [expr {$table_west + 15.0}] }
-  if {$region eq "table_east"} { set x [expr {$table_east - 15.0}] }
+  if {[string match table_west* $region]} { set x [expr {$table_west + 15.0}] }
+  if {[string match table_east* $region]} { set x [expr {$table_east - 15.0}] }
   list $x $y
 }
 

@@ -168,6 +168,51 @@ proc build_closing_net {} {
   if {[llength $synchronizer] != 1} {
     flow_fail "closing: the port's reset synchronizer not found"
   }
+
+  # the port's synchronizer, with its bypass and the gate after it, stands beside the port's
+  # registers, so that only the chain crosses the die
+  set registers {}
+  set x 0.0
+  set y 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_link\.seq_(rsp_valid|cmd_ready)\$} [$inst getName]]} {
+      lassign [instance_centre $inst] rx ry
+      set x [expr {$x + $rx / 2}]
+      set y [expr {$y + $ry / 2}]
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 2} {
+    flow_fail "closing: the port's two registers not found"
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[string match u_adc_seq_reset.stage* [$inst getName]]} {
+      lappend moved $inst
+      if {[string match u_adc_seq_reset.stage2* [$inst getName]]} {
+        set queue [list [[$inst findITerm Q] getNet]]
+      }
+    }
+  }
+  foreach step {0 1} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(mux2|and2)_} [[$inst getMaster] getName]]} {
+          lappend moved $inst
+          lappend next [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  foreach inst $moved {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "closing: [join [lmap inst $moved {$inst getName}] { }] moved beside the port's registers"
   set path [lindex [find_timing_paths -from [get_ports adc_rst_n] -to $synchronizer] 0]
   set buffers {}
   foreach point [get_property $path points] {
@@ -414,23 +459,49 @@ proc size_closing_path {} {
   global dont_use_cells
   set ::sta_preset_clear_arcs_enabled 1
   set block [ord::get_db_block]
-  set cells {}
+
+  # the repairs string buffers on the two-pin clear net after the synchronizer; they come
+  # off, and the sizing below drives that wire in one stage
+  set chain {}
+  foreach name [closing_cells] {
+    set cell [get_cells $name]
+    set driven [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && ![llength [get_ports -quiet -of_objects $driven]]} {
+      lappend chain $name
+    }
+  }
+  if {[llength $chain]} {
+    puts "closing: [llength $chain] buffers taken off after the synchronizer: [join $chain { }]"
+    remove_buffers {*}$chain
+    estimate_parasitics -placement
+  }
+  # the registers on the path drive only the next cell on it; their other loads, such as
+  # the next scan input, go behind a buffer of their own
+  set done {}
   foreach port {seq_cmd_ready seq_rsp_valid} {
     set path [lindex [find_timing_paths -unconstrained -fall_from [get_ports adc_rst_n] -to [get_ports $port]] 0]
-    set after 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    foreach pin [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
-      if {$name eq ""} continue
-      if {[string match u_adc_seq_reset.stage2_q* $name]} {
-        set after 1
+      if {$name in $done || ![[[$block findInst $name] getMaster] isSequential]} continue
+      lappend done $name
+      set others {}
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[get_full_name $load] ne [get_full_name $next]} {
+          lappend others $load
+        }
       }
-      if {$after && [get_property $pin direction] eq "output" && [lsearch $cells $name] < 0} {
-        lappend cells $name
+      if {[llength $others]} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $others -buffer_name closing_branch -net_name closing_branch_net
+        puts "closing: [llength $others] loads of $name behind a buffer"
       }
     }
   }
+  estimate_parasitics -placement
+
+  set cells [closing_cells]
   set before [closing_arrival]
   puts "closing: sizing [join $cells { }]"
   foreach name $cells {
@@ -464,12 +535,43 @@ proc size_closing_path {} {
     replace_cell [get_cells $name] $best
     estimate_parasitics -placement
     $inst setDoNotTouch 1
+    # the gates' wires too, or a later slew repair strings its buffers there again; the
+    # registers' outputs stay free for the scan paths' hold repair
+    if {![[$inst getMaster] isSequential]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
     if {$best ne $master} {
       puts "closing: $name from $master to $best"
     }
   }
   puts [format "closing: %.3f ns by the placement's wires, %.3f ns before sizing" [closing_arrival] $before]
   set ::sta_preset_clear_arcs_enabled 0
+}
+
+# the cells from the port's synchronizer on to both output pins, through the clear arcs
+proc closing_cells {} {
+  set cells {}
+  foreach port {seq_cmd_ready seq_rsp_valid} {
+    set path [lindex [find_timing_paths -unconstrained -fall_from [get_ports adc_rst_n] -to [get_ports $port]] 0]
+    set after 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+      set name [get_full_name $cell]
+      if {$name eq ""} continue
+      if {[string match u_adc_seq_reset.stage2_q* $name]} {
+        set after 1
+      }
+      if {$after && [get_property $pin direction] eq "output" && [lsearch $cells $name] < 0} {
+        lappend cells $name
+      }
+    }
+  }
+  return $cells
 }
 
 proc closing_arrival {} {

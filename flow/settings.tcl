@@ -200,6 +200,7 @@ set balance_buffer sg13g2_buf_4
 set balance_step 0.12
 set balance_rounds 3
 set clock_balance_estimate placement
+set table_regions_by_slice 0
 
 # hold: repaired with the slow corner loaded, SRAM inputs need about 0.75 ns there
 set hold_margin 0.1

@@ -10,3 +10,4 @@ set channel_screens {}
 set reset_synchronizer_inset ""
 # lane logic in the table columns gets trees that detour round the SRAMs
 set clock_balance_estimate global_route
+set table_regions_by_slice 1
