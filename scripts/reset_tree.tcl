@@ -7,11 +7,12 @@ if {[info exists ::env(CHECK_TIGHTEN)]} {
   set bound [expr {min($bound, $::env(CHECK_TIGHTEN))}]
 }
 
-set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
-  read_liberty $lib_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
+# the views that sign-off reads: the flow platform's cells and table SRAM, the kit's
+# snapshot SRAM
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 read_verilog $netlist
 link_design ical_top
 read_spef $spef
@@ -91,6 +92,48 @@ while {[llength $queue]} {
 }
 if {$clears == 0} {
   lappend failures "no clear pin behind the bypass"
+}
+
+# every other clear pin of the domain is a synchronizer's or tied off
+set reached [dict create]
+set queue [list [get_pins -of_objects $bypass -filter "direction == output"]]
+while {[llength $queue]} {
+  set queue [lassign $queue driver]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+      lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+    } else {
+      dict set reached [get_full_name $pin] 1
+    }
+  }
+}
+set missed {}
+foreach pin [get_pins -hierarchical */RESET_B] {
+  set cell [get_cells -of_objects $pin]
+  set clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {![llength $clock] || "adc_clk" ni [lmap found [get_property $clock clocks] {get_name $found}]} continue
+  if {[dict exists $reached [get_full_name $pin]] || [string match u_adc_reset.stage* [get_full_name $cell]]} continue
+  # a tie cell, through the buffers and inverters that the repairs put after it
+  set source $pin
+  set tied 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction == output"]
+    if {![llength $driver]} break
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match sg13g2_tie* $master]} {
+      set tied 1
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+    set source [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  }
+  if {!$tied} {
+    lappend missed [get_full_name $pin]
+  }
+}
+if {[llength $missed]} {
+  lappend failures "[llength $missed] clear pins of adc_clk registers outside the distribution, first [lindex $missed 0]"
 }
 if {$outside} {
   lappend failures "$outside clear pins reached without a region's stage"
