@@ -2,7 +2,7 @@
 # the domain. Left to the repairs, it became chains of small buffers that set the recovery
 # and the shift-mode timing, so it is built here as the clock trunk is: a strong root beside
 # the synchronizer, repeater chains round the SRAMs to a stage in each region, and below each
-# stage a tree of at most reset_fanout loads a buffer, which the later repairs may size.
+# stage a tree of at most reset_fanout loads a buffer. The later repairs leave all of it be.
 
 # groups of at most size items {x y ...}, halved across the wider spread
 proc split_by_place {items size} {
@@ -130,7 +130,7 @@ proc fanout_of {net} {
 }
 
 proc build_reset_tree {} {
-  global reset_root reset_stage reset_repeater reset_branch_buffer reset_leaf_buffer
+  global reset_root reset_stage reset_repeater reset_leaf_buffer
   global reset_fanout reset_tap_fanout reset_region_size reset_segment closing_grid
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -262,11 +262,10 @@ proc build_reset_tree {} {
     set level $group
     set depth 0
     while {[llength $level] > $reset_fanout} {
-      set master [expr {$depth == 0 ? $reset_leaf_buffer : $reset_branch_buffer}]
       set next {}
       set index 0
       foreach members [split_by_place $level $reset_fanout] {
-        lappend next [reset_buffer $master reset_region_${region}_${depth}_$index $members]
+        lappend next [reset_buffer $reset_leaf_buffer reset_region_${region}_${depth}_$index $members]
         incr index
       }
       set level $next

@@ -108,7 +108,6 @@ set reset_repeater sg13g2_buf_16
 set reset_segment 400.0
 set reset_stage sg13g2_buf_16
 set reset_region_size 64
-set reset_branch_buffer sg13g2_buf_8
 set reset_leaf_buffer sg13g2_buf_4
 set reset_fanout 8
 # a trunk repeater drives few loads, which keeps each step short
