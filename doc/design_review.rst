@@ -27,9 +27,14 @@ diagnosis of K1. Only trials of the density screen and the slew repair on scratc
 release 1.0's and 1.2's placements came before it. Findings R60 to R71 come from the review
 of the plan's section on revision C by one reviewer who had no part in it, given the plan,
 the change request, release 1.4's layouts and sign-off runs, the flow and checks, and the
-trial builds and logs behind the section. Only those trials came before it. The
-last column names the check that covers each case and says where that check does not exist
-yet.
+trial builds and logs behind the section. Only those trials came before it. Findings R72
+to R82 come from the review of the plan's section "Speed grade 125 MHz" by one reviewer who
+had no part in it, given the plan, the change request, the specification, release 1.5's
+layouts and sign-off runs with their timing at 8.0 ns, the flow and checks, and trial builds
+of revision D of all three layouts with their partial sign-off runs, which were rebuilt
+while the review ran. Those trials, a first trial of the grade through global routing
+among them, came before it; the release layouts came after. The last column names the check
+that covers each case and says where that check does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -617,3 +622,88 @@ yet.
      - low
      - A later commit names the release commit.
      - the README against the sign-off run folders
+   * - R72
+     - The derivative's clock tree, rebuilt under revision D, reads 3.007 ns of insertion
+       and 0.717 ns of skew at the slow corner, over the 3.0 and 0.6 ns required; the
+       section gives no derivative figure.
+     - high
+     - The tree builder joined sinks of two table channels and routed round the SRAMs
+       between them; each table channel of the derivative is now a clock region with its
+       tap at the channel's mouth (2.849 and 0.463 ns in the next trial).
+     - ``make check_clock_tree`` on each layout's sign-off run
+   * - R73
+     - The block's closing reads 2.701 ns, over the 2.7 ns kept: four repair buffers stand
+       on the two-pin clear net after the port's synchronizer.
+     - high
+     - The port's synchronizer, bypass and gate stand beside the port's registers, the
+       buffers after the synchronizer come off, one ``sg13g2_buf_16`` drives the two clear
+       pins, and the registers on the path drive only the next cell.
+     - ``make check_closing`` (2.7 ns) on every layout
+   * - R74
+     - The lane path ``u_lane_3.exchange[17]`` to ``c2[16]`` and its neighbour read +0.211
+       and +0.225 ns at 8.0 ns, short of the grade's +0.25 ns; the section's claim of no
+       RTL change rests on synthesis's 0.16 ns.
+     - medium
+     - The section cites the grade's trial, whose repairs size the cone for 8.0 ns (data
+       path 6.566 against 7.130 ns, +0.639 ns at sign-off).
+     - sign-off setup of the grade, at least +0.25 ns kept
+   * - R75
+     - The channel screen's 42 is not the density it leaves: slice 1's channel holds 436
+       cells (13%) at global placement in the grade, slice 1's registers stand partly below
+       the SRAM, and the grade's worst path is a slice 1 write path.
+     - medium
+     - The section gives the measured counts and the cost; the figure is kept for its
+       global routing (2 and 12 tracks over), and a figure that leaves more cells was not
+       tried.
+     - global routing's final line and sign-off setup of each layout; no count of channel
+       cells is in a check
+   * - R76
+     - The slew limit's 5% rests on the wrong ratio: sign-off reads slews about 11% above
+       the flow's extraction, and only the routed repair's 10% margin keeps sign-off under
+       1.2 ns (the derivative's worst, 1.169 ns, by 31 ps).
+     - medium
+     - The section derives the margin from the measured ratio and states the routed
+       repair's 1.08 ns target as part of the rule.
+     - sign-off's electrical check at 1.2 ns in both modes of every layout
+   * - R77
+     - The targets table drops revision C's caps on global routing; the derivative's trial
+       ends 179 tracks over against 110.
+     - medium
+     - The derivative's cap of 110 tracks stays a target, missed and listed.
+     - the final line of stage ``9_route_global``, README
+   * - R78
+     - Shift mode is still set by the reset tree, removal shrinks to +0.29 to +0.42 ns with
+       no estimate, and the reset check reads other Liberty views than sign-off and cannot
+       see a clear pin hung elsewhere.
+     - low
+     - The section corrects shift and gives the removal figures; the check reads sign-off's
+       views and fails on a clear pin of an ``adc_clk`` register outside the distribution
+       (seen failing on nine moved pins).
+     - ``make check_reset_tree``; sign-off's hold and removal at the fast corner
+   * - R79
+     - The east output path is explained by one 155 fF load, but it is set by wire from a
+       register of ``u_lane_0`` away from the east edge.
+     - low
+     - The section describes the path and cites the grade's +1.33 ns.
+     - sign-off setup at the slow corner
+   * - R80
+     - The busiest tap's share is given as 27% (the current density) instead of 28.4%, the
+       least tap is not given, and drop and density are read at different powers without
+       saying so.
+     - low
+     - The section gives both shares and the power at which each target is read.
+     - ``make check_grid_current`` and sign-off's drop check
+   * - R81
+     - The decap rule for the rows beside the edge bars is shown by two builds that differ
+       in more than that row.
+     - low
+     - The section cites an exchange of only those 158 decap cells on release 1.5's
+       derivative (49.7% to 34.5%).
+     - ``make check_grid_current``
+   * - R82
+     - The section misquotes the end of the 33-buffer chain, claims recovery lost more than
+       the period, places release 1.2's 850 buffers in the west mouth, mixes inside and
+       outside delays in the budgets, and sets an unused branch buffer.
+     - low
+     - The text is corrected and the unused setting removed.
+     - review only

@@ -1748,9 +1748,9 @@ Budgets at 8.0 ns
    * - sequencer link on ``seq_clk``
      - 12.5 ns clock, 5.6 ns outside
      - unchanged
-   * - test ports, 40% of the period outside
-     - 3.40 ns
-     - 3.20 ns
+   * - test ports (40% of the period outside): inside the block
+     - 4.86 ns
+     - 4.55 ns
    * - reset bound (half the period) from ``adc_rst_n`` and ``seq_rst_n``
      - 4.26 ns
      - 4.00 ns
@@ -1811,16 +1811,23 @@ loses exactly 0.51 ns, hold and removal do not move.
      - 0.143
 
 The block's 20 worst setup paths are multiply and add chains of 31 to 42 cells in the
-lanes (``u_lane_3.exchange[17]`` to ``u_lane_3.c2[16]`` first, +0.211 ns, 36 cells, 0.026 ns
-of wire) and two reads of ``u_snapshot.u_sram_3``, whose clock-to-output is 95% of the path.
+lanes and two reads of ``u_snapshot.u_sram_3``, whose clock-to-output is 95% of the path.
 No path is set by a wire. Only 20 endpoints of the block (52 of the derivative) lie within
-0.5 ns of failing. The grade's own synthesis and repairs at 8.0 ns therefore need no RTL
-change: synthesis met 8.0 ns by its layout estimate with 0.16 ns to spare (49,924 cells
-against the block's 49,489), and the repairs target the grade's period from placement on.
+0.5 ns of failing. The worst, ``u_lane_3.exchange[17]`` to ``u_lane_3.c2[16]``, is 36 cells,
+32 of them of size 1, with 0.026 ns of wire: 0.463 ns clock-to-output, 6.667 ns of logic and
+0.344 ns of setup, +0.211 ns at 8.0 ns and +0.225 ns to ``c2[15]``, both short of the grade's
++0.25 ns. Release 1.5's repairs stopped at their margin at 8.51 ns and never sized the cone
+for 8.0 ns. The grade's own synthesis met 8.0 ns by its layout estimate with 0.16 ns to spare
+(49,924 cells against the block's 49,489), and its repairs target 8.0 ns from placement on. A
+trial of the grade sized the same cone (``exchange[1]`` to ``c2[10]``, cells of sizes 2 and
+4) to a data path of 6.566 ns against 7.130 ns, and read +0.639 ns on it at sign-off and
++0.589 ns worst (a slice 1 write path). The grade therefore needs no RTL change.
 
 The east outputs use 2.49 ns of their 3.45 ns inside the block (``cor_sample[7]``, slack
-0.956 ns). The launching register drives about 155 fF of wire, which gives it 1.02 ns of
-clock-to-output. The budget holds without change.
+0.956 ns), counted from the design's mean clock arrival. The path is set by wire, from a
+register of ``u_lane_0`` away from the east edge: 1.02 ns of clock-to-output into its wire, a
+``buf_2`` into 203 fF (0.81 ns) and two ``buf_1`` (0.57 ns). The budget holds without change,
+and the grade's trial reads +1.33 ns at sign-off.
 
 The reset trees, at 8.0 ns:
 
@@ -1850,12 +1857,12 @@ The reset trees, at 8.0 ns:
 
 (block / derivative). The block's ``adc_clk`` tree runs from the synchronizer through the
 scan bypass multiplexer ``_044761_`` and 33 buffers (3 ``sg13g2_buf_1``, 12 ``buf_2``, 7
-``buf_4``, 10 ``buf_8``, 1 ``buf_16``) to ``u_table.u_slice_2.write_q[46]``. The same tree
-sets the worst path of scan shift in both layouts (``adc_rst_n`` to a clear pin under the
-16 ns bound, +9.743 / +9.378 ns). It is the only class whose margin shrinks with the period
-by more than the period itself, and its cause is that the repairs build it: each repair
-splits the 6,060-pin net where it finds a violation, and later repairs lengthen the
-chains. The fix is the designed distribution below. The ``seq_clk`` tree (96 pins, 1.65 ns)
+``buf_4``, 10 ``buf_8``, 1 ``buf_16``) to ``u_table.u_slice_2.odd_q[46]``, and its worst
+recovery ends at ``write_q[61]``. The same tree sets the worst path of scan shift in both
+layouts (``adc_rst_n`` to a clear pin under the 16 ns bound, +9.743 / +9.378 ns). Recovery
+loses exactly the 0.51 ns of the period, as setup does, but its 6.2 ns is set by the
+repairs that build the tree: each splits the 6,060-pin net where it finds a violation, and
+later repairs lengthen the chains. The fix is the designed distribution below. The ``seq_clk`` tree (96 pins, 1.65 ns)
 and the sequencer port's two pins show no such fault and are left to the repairs.
 
 Reset distribution
@@ -1871,8 +1878,8 @@ the repairs, by ``flow/reset_tree.tcl``:
   channels of a table column never share a group), then halved across the wider spread
   into regions of at most 64 pins;
 - each region gets a stage (``sg13g2_buf_16``) at the centre of its pins, moved to the
-  nearest point clear of the SRAM halos, and a tree of ``sg13g2_buf_4`` below it, at most
-  eight pins a buffer;
+  nearest point clear of the SRAM halos, and one level of ``sg13g2_buf_4`` below it, each
+  driving at most eight pins;
 - the stages are joined to the root by chains of ``sg13g2_buf_16`` repeaters, at most
   400 um apart, along paths that keep 15 um from every SRAM. A chain branches from the tap
   that leaves the fewest repeaters to its stage, then the shortest way from the root; every
@@ -1886,24 +1893,31 @@ root along the paths, about eight repeaters, so the latest clear pin is expected
 2.3 ns on extracted wires: 0.23 ns bypass, 0.17 ns root, 1.5 ns of trunk, 0.15 ns stage,
 0.18 ns leaf. A trial of the block measured 2.25 ns on the flow's extraction.
 
-``scripts/reset_tree.tcl`` (``make check_reset_tree``) checks every layout on its sign-off
-parasitics at the slow corner: every clear pin of the domain lies behind a region's stage,
-no ``sg13g2_buf_1`` or ``buf_2`` stands on the way to a stage, and the latest clear pin is
-within 3.0 ns of the synchronizer's output. Recovery and removal are sign-off's timing
-checks in every mode and corner. Shift mode is then set by another path, and must be at
-least release 1.4's figure (+10.341 ns block and grade, +10.110 ns derivative).
+At the top of the measured repeater range, eight repeaters take 2.1 ns and the total
+2.8 ns, so the bound holds by 0.2 ns at worst. ``scripts/reset_tree.tcl`` (``make
+check_reset_tree``) checks every layout with sign-off's Liberty views on its sign-off
+parasitics at the slow corner: every clear pin of an ``adc_clk`` register lies behind a
+region's stage unless it is a synchronizer's or tied off, no ``sg13g2_buf_1`` or ``buf_2``
+stands on the way to a stage, and the latest clear pin is within 3.0 ns of the
+synchronizer's output. Recovery and removal are sign-off's timing checks in every mode and
+corner. Removal shrinks with a faster tree, which hold repair cannot pad since the tree is
+held: the trials read +0.29 to +0.42 ns at the fast corner (release 1.5: +0.34 to +0.66 ns),
+against the +0.1 ns of hold kept. Scan shift is still set by the reset tree, now through the
+designed distribution (about 2.4 ns from the port), at +12.8 to +13.6 ns against release
+1.4's +10.341 ns (block and grade) and +10.110 ns (derivative).
 
 Slew limit
 ~~~~~~~~~~
 
-The constraints set no slew limit in release 1.5, so Liberty's 2.507 ns applies. The
-library's delay tables take the input slew at 0.641, 1.263 and 2.507 ns, and its setup and
-hold tables at 0.516, 1.263 and 2.507 ns, so above 1.263 ns every delay and check is
-interpolated over its coarsest step of 1.24 ns. The limit must therefore stay at or below
-1.263 ns at the slow corner, in every mode. Sign-off's maximum RC reads long nets some 5%
-heavier than the flow's extraction, so the limit is 5% below the index: 1.2 ns, which is
-also 15% of the grade's period. Both modes' constraints of every layout set it on the
-design, and sign-off's electrical check holds every pin to it.
+The constraints set no slew limit in release 1.5, so Liberty's 2.507 ns applies to the
+cells (the SRAM inputs have their own 0.595 ns). The library's delay tables take the input
+slew at 0.641, 1.263 and 2.507 ns, and its setup and hold tables at 0.516, 1.263 and
+2.507 ns, so above 1.263 ns every delay and check is interpolated over its coarsest step of
+1.24 ns. The limit must therefore stay at or below 1.263 ns at the slow corner, in every
+mode, and it is set at 1.2 ns, 15% of the grade's period. Sign-off's maximum RC reads slews
+about 11% above the flow's extraction (revision C), so the flow's last repair on extracted
+wires keeps its 10% slew margin and works to 1.08 ns. Both modes' constraints of every
+layout set the limit on the design, and sign-off's electrical check holds every pin to it.
 
 On release 1.5's layouts, 396 pins of the block and 1,010 of the derivative are over
 1.2 ns (909 and 1,784 over 1.0 ns), the same in both modes. None is driven by the reset
@@ -1920,14 +1934,19 @@ Placement of the lower table channels
 
 A table channel (100 um by 784 um in the block) opens only at its mouth, and at the west
 or east die margin. The first trial of the grade through global routing overflowed by
-2,786 tracks on 1,006 short edges, 995 of them in the mouth of slice 1's channel: its
-timing-driven placement at 8.0 ns put 2,040 cells in that channel against the block's
-1,430, and 649 nets then had to leave through 428 tracks. Global placement therefore holds
-the whole of each lower channel (slices 1 and 3) at 42% density, about the block's own
-share of cells (0.60 times 1,430 / 2,040), besides the mouth screens. With it the grade's
-global routing after placement ends at 2 tracks over on 2 edges, and the block's at 12 on
-12 (release 1.5: 476 by the final line). The derivative's channels are 190 um wide and
-need neither.
+2,786 tracks on 1,006 short edges, 995 of them at the mouth of slice 1's channel: its
+timing-driven placement at 8.0 ns put 2,040 cells in that channel at global placement
+against 1,430 in a block trial, and 649 nets then had to leave through 428 tracks. Global
+placement therefore screens the whole of each lower channel (slices 1 and 3) besides the
+mouth screens. The screen's figure of 42 was taken as the density it would leave, 0.60 times
+1,430 / 2,040, but the placer leaves less: at global placement slice 1's channel holds 436
+cells (13% of its area) in the grade and 686 (17%) in the block, and 1,120 and 1,402 after
+the repairs (release 1.5: 2,098, 40%). Slice 1's registers then stand partly below the odd
+SRAM (34 of 64 ``odd_q`` in the grade), and the grade's worst path is a slice 1 write path.
+With the screens the grade's global routing after placement ends at 2 tracks over on 2
+edges, and the block's at 12 on 12 (a block trial without them: 530, 10 edges short in the
+last iteration). A figure that leaves more cells in the channel was not tried. The
+derivative's channels are 190 um wide and are not screened.
 
 Release 1.5's record read the block's 10 short edges from the last iteration's line of the
 global router. Its final line, which describes the routes that are kept, had every edge
@@ -1940,18 +1959,21 @@ Decap beside the edge bars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 met the derivative's current density by 0.3 points, and the worst Metal1 rail
-was the row of decap beside the VDD edge bar (a trial with plain fill there read 28.3%).
-Decap therefore stays out of the first and last row of the core in every layout.
+was the row of decap beside the VDD edge bar. With only the 158 decap cells of the first and
+last rows of release 1.5's derivative swapped for fill, sign-off's grid analysis reads
+0.345 mA/um (34.5%) against 0.497 mA/um. Decap therefore stays out of the first and last
+row of the core in every layout. Why decap there raises the rail current was not found.
 
 Power and grid at 125 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Dynamic power scales with the sample clock, so release 1.5's block at 125 MHz would draw
 about 42.1 mW (39.55 mW at 117.5 MHz), and its static drop and rail currents scale alike:
-0.40% of drop on VDD, a worst current density of about 29% of the LEF limit, and 9.9 mA
-(12.4 mA at 1.25 times the peak) through the busiest tap, the south VDD tap at 1,620 um,
-which carries 27% of its rail. The grade's limits are the block's, at 1.25 times its own
-peak power at 125 MHz. The switched capacitance P / (V^2 f) does not change with the clock,
+0.40% of drop on VDD at the peak workload's power, a worst current density of about 29% of
+the LEF limit at 1.25 times that power, and 9.9 mA (12.4 mA at 1.25 times) through the
+busiest tap, the south VDD tap at 1,620 um, which carries 28.4% of its rail. The least tap
+carries 14.2%, against the 5% kept. The grade's drop is read at its own peak power at
+125 MHz, and its current density and tap shares at 1.25 times that power. The switched capacitance P / (V^2 f) does not change with the clock,
 so the grade starts from the block's decap budget and takes its own from its first power
 run at 125 MHz.
 
@@ -1992,7 +2014,8 @@ Targets of release 1.6
      - as the grade
    * - global routing after placement, final line
      - every edge with free tracks
-     - as the grade
+     - every edge with free tracks; the derivative at most 110 tracks over (release 1.4's
+       figure, kept from revision C)
    * - spares and decap
      - release 1.5's targets, decap at least twice each region's switched capacitance at
        125 MHz
