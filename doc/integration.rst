@@ -170,6 +170,36 @@ reaches their registers over 2 ns after the port.
 
 ``seq_cmd_data[25:24]`` are reserved and unread, so they have no setup time.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same RTL, ports, outline, pins, taps, layers
+and macros. A chip whose ADC runs at 470 MS/s uses ``ical_top`` (117.5 MHz sample clock), and
+one at 500 MS/s uses ``ical_top_125`` (125 MHz, 8.0 ns). The grade's netlist is synthesized
+and laid out for 8.0 ns, so its routed netlist, GDS and parasitics differ from the block's,
+and its views are written by ``make handoff VARIANT=125`` to
+``build/ical_top_125/handoff/``. The files keep the names ``ical_top.*``, so the chip takes
+the grade's folder in place of the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference in the grade
+   * - functional SDC
+     - ``adc_clk`` period 8.0 ns; test-port delays 3.2 ns (40% of the period), the bound on
+       the reset ports 4.0 ns (half the period) and on the crossings 8.0 ns
+   * - shift SDC
+     - none: scan shift stays at 25 MHz
+   * - Liberty models
+     - the grade's own arcs, from its own layout and parasitics
+   * - tap currents
+     - at the peak workload at 125 MHz
+   * - every other port delay, the 1.2 ns slew limit, the sequencer clock
+     - none
+
+The compact derivative exists for the 117.5 MHz grade only.
+
 Outline and layers
 ------------------
 

@@ -24,7 +24,8 @@ Ports
    * - ``adc_clk``
      - in
      -
-     - sample clock, 117.5 MHz (8.5106 ns)
+     - sample clock, 117.5 MHz (8.5106 ns), or 125 MHz (8.0 ns) in the speed grade
+       ``ical_top_125``
    * - ``adc_rst_n``
      - in
      - async
