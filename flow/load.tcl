@@ -475,6 +475,19 @@ proc size_closing_path {} {
     remove_buffers {*}$chain
     estimate_parasitics -placement
   }
+
+  # a strong driver beside the gate takes the wire to the two registers, which lie apart,
+  # so that their neighbours cannot pull it as they could a gate's output
+  global closing_driver
+  set clears [get_pins {u_link.seq_rsp_valid$*/RESET_B u_link.seq_cmd_ready$*/RESET_B}]
+  if {[llength $clears] != 2} {
+    flow_fail "closing: the port registers' clear pins not found"
+  }
+  set gate [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $clears 0]] -filter "direction == output"]]]]
+  lassign [instance_centre $gate] x y
+  insert_buffer -buffer_cell $closing_driver -load_pins $clears -location [list $x $y] \
+    -buffer_name closing_clear_driver -net_name closing_clear_net
+  estimate_parasitics -placement
   # the registers on the path drive only the next cell on it; their other loads, such as
   # the next scan input, go behind a buffer of their own
   set done {}
