@@ -488,6 +488,7 @@ proc size_closing_path {} {
   insert_buffer -buffer_cell $closing_driver -load_pins $clears -location [list $x $y] \
     -buffer_name closing_clear_driver -net_name closing_clear_net
   estimate_parasitics -placement
+
   # the registers on the path drive only the next cell on it; their other loads, such as
   # the next scan input, go behind a buffer of their own
   set done {}
