@@ -572,8 +572,8 @@ Sign-off side checks
 --------------------
 
 The sign-off run does not trace scan chains, simulate resets, judge current density or time
-clear arcs, and it reports the clock tree only as a few figures. Five short checks cover
-these targets on the final layout. Each one exits non-zero on a miss and also when an
+clear arcs, and it reports the clock tree and the reset distribution only as a few
+figures. Seven short checks cover these targets on the final layout. Each one exits non-zero on a miss and also when an
 input, a report line or a tool run is missing or cannot be read. Runs go to
 ``build/checks/``.
 
@@ -610,6 +610,17 @@ input, a report line or a tool run is missing or cannot be read. Runs go to
        fast corner)
      - at the slow corner an arrival over 2.7 ns in ``make signoff`` (3 ns when run alone), a
        path that does not pass ``u_adc_seq_reset``, or a missing input or path
+   * - ``scripts/reset_tree.tcl``
+     - the ``adc_clk`` reset distribution from the synchronizer's output, at the slow corner
+       on sign-off's parasitics and Liberty views
+     - a clear pin later than 3.0 ns after the synchronizer's output, an ``sg13g2_buf_1`` or
+       ``buf_2`` before a region's stage, a clear pin reached without a stage, a clear pin
+       of an ``adc_clk`` register that is neither behind the distribution, a synchronizer's
+       nor tied off, or no scan bypass on the synchronizer's output
+   * - ``scripts/slow_stages.tcl``
+     - pins over 1 ns of slew on setup paths within 1 ns of the worst, on the sign-off run's
+       layout and parasitics with each mode's hand-off constraints
+     - any such pin, in either mode, or no worst slack
 
 Clock tree
 ~~~~~~~~~~
@@ -708,6 +719,20 @@ that the check cannot measure fail the view check.
      - 2.082 ns
      - 2.278 ns
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The timer reads the final netlist, the slow-corner parasitics that sign-off extracted and
+the layout's functional constraints, with the Liberty views that sign-off reads. From the
+scan bypass on the synchronizer's output it follows the net through buffers: a cell named
+``reset_region_N`` is a region's stage, and every other load must be a clear pin. Each clear
+pin's latest rising arrival less the synchronizer's output arrival is its delay. Then every
+clear pin of a register clocked by ``adc_clk`` is either one of those, a synchronizer's, or
+driven through buffers and inverters from a tie cell. Recovery and removal themselves are
+sign-off's timing checks. On release 1.5's block the check fails: no stage, 1,156
+``buf_1`` and ``buf_2`` in the tree, and the latest clear pin 6.196 ns after the
+synchronizer's output.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
@@ -720,7 +745,8 @@ one table SRAM tied active, the reset of ``u_lane_0.active_offset[8]`` tied high
 ``cor_valid`` made 10% longer, the wire into the clear pin of
 ``u_adc_seq_reset.stage2_q`` made twenty times as resistive and three times as loaded in a
 copy of the slow parasitics, and the slow model's arcs from ``adc_rst_n`` to
-``seq_rsp_valid`` removed. The scripts are in ``tests/faults``. Each check was also seen
+``seq_rsp_valid`` removed, and the repeaters of the reset trunk downsized to
+``sg13g2_buf_1``. The scripts are in ``tests/faults``. Each check was also seen
 to fail on a bad input made by a flag:
 
 .. list-table::
