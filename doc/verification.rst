@@ -763,3 +763,9 @@ to fail on a bad input made by a flag:
    * - reset
      - ``--tie-reset '\u_lane_0.fill_count[0]$_DFFE_PP0P_'`` holds that flop's reset pin
        high in a copy of the netlist
+   * - reset distribution
+     - nine clear pins moved onto a data net in a copy of the netlist, and release 1.5's
+       netlist, whose tree the repairs built
+   * - slow stages
+     - ``SLOW_STAGES_SLEW=0.3`` lowers the slew limit (48 pins within 1 ns of the worst,
+       exit 1)
