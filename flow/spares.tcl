@@ -28,6 +28,7 @@ set mouths [dict values [channel_mouths]]
 set cluster_reach_x [expr {round(($spare_row_width + 10.0) * $dbu)}]
 set cluster_reach_y [expr {round(25.0 * $dbu)}]
 set cluster_margin [expr {round(30.0 * $dbu)}]
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
 proc inside_mouth {x y {spread 1}} {
   global mouths cluster_reach_x cluster_reach_y cluster_margin
   set reach_x [expr {$spread ? $cluster_reach_x + $cluster_margin : 0}]
@@ -66,8 +67,8 @@ proc cluster_point {cells} {
   set x [expr {round($x / [llength $cells])}]
   set y [expr {round($y / [llength $cells])}]
   if {[inside_macro $x $y] || [inside_mouth $x $y]} {
-    # clear of mouths and macros with its spread, else of mouths alone, else of the
-    # bare mouths, for a tile that the mouth and its margins cover
+    # clear of mouths and macros with its spread, else of mouths alone, else its point, for
+    # a tile that the mouth and its margins cover
     set best {}
     foreach {spread macros_too} {1 1 1 0 0 0} {
       set distance 1e18
@@ -85,6 +86,18 @@ proc cluster_point {cells} {
       flow_fail "spares: no cell outside the mouths among [llength $cells] near [expr {$x / $::dbu}] [expr {$y / $::dbu}] um"
     }
     lassign $best x y
+    # a point that leaves the cluster's spread in a mouth moves just past the mouth's open
+    # end, towards the middle of the core, so that the spread lies outside and the point
+    # stays in its tile
+    global core_middle mouths cluster_reach_x cluster_reach_y cluster_margin
+    set step [expr {round(5.0 * $::dbu)}]
+    foreach box $mouths {
+      lassign $box x0 y0 x1 y1
+      if {$x + $cluster_reach_x + $cluster_margin >= $x0 && $x - $cluster_margin <= $x1
+          && $y + $cluster_reach_y + $cluster_margin >= $y0 && $y - $cluster_margin <= $y1} {
+        set x [expr {($x0 + $x1) / 2 < $core_middle ? $x1 + $step : $x0 - $step - $cluster_reach_x}]
+      }
+    }
   }
   return [list $x $y]
 }

@@ -11,3 +11,6 @@ set reset_synchronizer_inset ""
 # lane logic in the table columns gets trees that detour round the SRAMs
 set clock_balance_estimate global_route
 set table_regions_by_slice 1
+# its eight clock regions lengthen the trunk, whose decap within 15 um had every gap filled
+# at 1.5 times the trunk's switched capacitance
+set decap_trunk_reach 20.0
