@@ -18,6 +18,7 @@ REGIONS = ["table_west", "north_strip", "table_east", "lanes", "south", "clock_t
 TRUNK = re.compile(r"clock_\w+_buffer_\d+(_\d+)?$")
 # gate-oxide capacitance of each decap cell, from its devices in the kit's netlist
 DECAP_CELLS = ("sg13g2_decap_8", "sg13g2_decap_4")
+VARIANT = ""
 
 
 def fail(text):
@@ -133,9 +134,14 @@ def bands(cells, sizes):
 
 
 def flow_setting(name):
-    found = re.findall(rf"^set {name} (\S+)", open("flow/settings.tcl").read(), re.M)
+    """A setting of the flow, as the layout's variant file overrides it."""
+    files = ["flow/settings.tcl"] + ([f"flow/variant_{VARIANT}.tcl"] if VARIANT else [])
+    found = []
+    for path in files:
+        if os.path.exists(path):
+            found += re.findall(rf"^set {name} (\S+)", open(path).read(), re.M)
     if not found:
-        fail(f"no {name} in flow/settings.tcl")
+        fail(f"no {name} in {' or '.join(files)}")
     return float(found[-1])
 
 
@@ -169,10 +175,13 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("--ratio", type=float)
     parser.add_argument("--clock-mhz", type=float, default=117.5, help="the sample clock of the power run")
+    parser.add_argument("--variant", default="", help="the layout's variant, whose settings override the flow's")
     parser.add_argument("--tcl")
     parser.add_argument("--label", help="what the layout and power are, for the generated file")
     parser.add_argument("--biased", action="store_true", help="also simulate sg13g2_decap_8 under bias")
     args = parser.parse_args()
+    global VARIANT
+    VARIANT = args.variant
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
