@@ -101,6 +101,10 @@ set closing_cluster 60.0
 set closing_grid 10.0
 set closing_halo 15.0
 
+# ports: a buffer within this reach of every input pin
+set port_buffer sg13g2_buf_4
+set port_reach 50.0
+
 # adc_clk reset: repeaters no farther apart than the segment from a root beside the
 # synchronizer to a stage in each region, and a tree below each stage
 set reset_root sg13g2_buf_16
