@@ -1964,6 +1964,24 @@ last rows of release 1.5's derivative swapped for fill, sign-off's grid analysis
 0.345 mA/um (34.5%) against 0.497 mA/um. Decap therefore stays out of the first and last
 row of the core in every layout. Why decap there raises the rail current was not found.
 
+After the review
+~~~~~~~~~~~~~~~~
+
+The trials after the review changed four more things in the layouts:
+
+- each table channel of the derivative is a clock region of its own, with its tap at the
+  channel's mouth, because the tree builder joined sinks of two channels and routed round
+  the SRAMs between them (R72);
+- the sequencer port's synchronizer, bypass and gate stand beside the port's registers,
+  the repair buffers after the synchronizer come off, a ``sg13g2_buf_16`` drives the two
+  clear pins and the registers on the path drive only the next cell (R73);
+- the decap budgets of the block and the derivative come from revision D trials at 2.2
+  times each region's switched capacitance, since revision C's left two regions of the
+  block under 2.0, and the derivative counts decap within 20 um of its longer trunk;
+- a spare cluster whose fallback point would leave its spread in a channel's mouth moves
+  just past the mouth's open end, since the slew limit moved the derivative's global
+  placement and put one cluster's centre 11 um inside a mouth.
+
 Power and grid at 125 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
