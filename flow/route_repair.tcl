@@ -20,11 +20,17 @@ proc net_shapes {} {
 }
 
 # rounds of repair on the extracted wires of the routed block; a second round
-# sees the wires that the first one changed
-for {set round 0} {$round < $extracted_rounds} {incr round} {
+# sees the wires that the first one changed, and a third runs only where the wires that the
+# second rerouted leave a setup miss or hold under half its margin, as one SRAM input of the
+# grade had
+for {set round 0} {$round <= $extracted_rounds} {incr round} {
   extract_and_read $build_dir/14_route_repair_$round.spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  if {$round == $extracted_rounds} {
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin / 2} break
+    puts "repair: a further round for the wires of the last one"
+  }
   set before [net_shapes]
 
   remove_plain_fill
