@@ -22,6 +22,22 @@ set_propagated_clock [all_clocks]
 
 set failures {}
 
+# a pin driven by the test_mode port, through the port's buffers
+proc from_test_mode {pin} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]] && [get_full_name $net] eq "test_mode"} {
+      return 1
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver] || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 0
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  }
+  return 0
+}
+
 # the synchronizer and the scan bypass behind it
 set sync [get_cells -quiet u_adc_reset.stage2_q*]
 if {[llength $sync] != 1} {
@@ -39,8 +55,7 @@ while {[llength $queue]} {
     if {[string match sg13g2_buf_* $master]} {
       lappend queue [get_pins -of_objects $cell -filter "direction == output"]
     } elseif {[string match sg13g2_mux2_* $master]} {
-      set select [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == S"]]
-      if {[get_full_name $select] eq "test_mode"} {
+      if {[from_test_mode [get_pins -of_objects $cell -filter "lib_pin_name == S"]]} {
         lappend bypass $cell
       }
     }
