@@ -216,7 +216,9 @@ set routed_hold_margin 0.15
 # in revision B), so the margin clears the 0.5 ns of setup slack that each release keeps
 set extracted_setup_margin 0.75
 set extracted_hold_margin 0.1
-set extracted_limit_margin 10
+# sign-off reads slews some 11% and up to about 20% above this extraction; at 10% one scan
+# input of the derivative read 1.206 ns against the 1.2 ns limit
+set extracted_limit_margin 15
 set extracted_rounds 2
 
 # decap: at most this share of the gaps in a region, none near a macro
