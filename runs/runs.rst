@@ -468,3 +468,57 @@ macros, in um2.
      - 168 after placement, 0 after detailed routing
      - 0
      - 984,308
+   * - grade-gr-1
+     - working tree after 1abc1e6
+     - 125 MHz grade, global route after placement, before the channel screens
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,786 on 1,006 short edges
+     - not run
+     - not recorded
+   * - trial-d-block
+     - working tree of b9e0c14
+     - block, routed; sign-off slack, electrical, clocks, power, drop, routing (``--only``)
+     - +0.903
+     - 0
+     - +0.141
+     - 12 after placement
+     - not run
+     - 1,011,947
+   * - trial-d-compact
+     - working tree of b9e0c14
+     - derivative, routed; the same subset
+     - +0.667
+     - 0
+     - +0.141
+     - 179 after placement
+     - not run
+     - 1,012,239
+   * - trial-d-125
+     - working tree of b9e0c14
+     - 125 MHz grade, routed; the same subset, at 8.0 ns
+     - +0.771
+     - 0
+     - +0.140
+     - 2 after placement
+     - not run
+     - 1,013,400
+   * - signoff-125-1
+     - 5b2a118
+     - make signoff VARIANT=125 in a clean checkout: SIGNOFF FAIL on slack and record
+     - +0.730
+     - 0
+     - -0.030 (fast, an SRAM input)
+     - not recorded
+     - 0
+     - 1,014,800 (as the run rounds it)
+   * - signoff-125-2
+     - 1d3fd7d
+     - make signoff VARIANT=125 in a clean checkout: SIGNOFF PASS, 29 checks; the reset-distribution check failed, and passed at d7671d1
+     - +0.731
+     - 0
+     - +0.131
+     - not recorded
+     - 0
+     - 1,014,954
