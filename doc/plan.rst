@@ -1967,7 +1967,8 @@ row of the core in every layout. Why decap there raises the rail current was not
 After the review
 ~~~~~~~~~~~~~~~~
 
-The trials after the review changed four more things in the layouts:
+The trials and the first release runs after the review changed five more things in the
+layouts:
 
 - each table channel of the derivative is a clock region of its own, with its tap at the
   channel's mouth, because the tree builder joined sinks of two channels and routed round
@@ -1980,7 +1981,12 @@ The trials after the review changed four more things in the layouts:
   block under 2.0, and the derivative counts decap within 20 um of its longer trunk;
 - a spare cluster whose fallback point would leave its spread in a channel's mouth moves
   just past the mouth's open end, since the slew limit moved the derivative's global
-  placement and put one cluster's centre 11 um inside a mouth.
+  placement and put one cluster's centre 11 um inside a mouth;
+- every input whose loads lie over 50 um from its pin gets an ``sg13g2_buf_4`` beside the
+  pin, and the wires from the pins to their port buffers are held, since timing-driven
+  placement with the slew limit left eleven to thirteen west inputs driving a buffer 700 um
+  inside. The hand-off models lump such a wire into the pin, and the view check failed on
+  the block by 23.3 ps (10 ps allowed).
 
 Power and grid at 125 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~

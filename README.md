@@ -1,20 +1,26 @@
 # Pearlfish-ICAL
 
 Pearlfish-ICAL (`ical_top`) is the offset, gain and timing-skew corrector and blind mismatch
-tracker of a four-way time-interleaved 12-bit radar ADC. Each 117.5 MHz cycle it corrects one
-sample from each of the four sub-ADCs (470 MS/s aggregate) with an offset, a gain and a
-second-order Farrow skew filter, and in the background it estimates the residual mismatch
-from snapshots of its own output and folds it into a 128-bin temperature table. It is one
-flat block in IHP SG13G2 with twelve SRAM macros. One netlist is laid out on two outlines:
-the block, 2,180.64 x 1,364.58 um, and its compact derivative, 1,944.96 x 1,217.16 um,
-for chips that carry several of them.
+tracker of a four-way time-interleaved 12-bit radar ADC. Each sample-clock cycle it corrects
+one sample from each of the four sub-ADCs with an offset, a gain and a second-order Farrow
+skew filter, and in the background it estimates the residual mismatch from snapshots of its
+own output and folds it into a 128-bin temperature table. It is one flat block in IHP SG13G2
+with twelve SRAM macros, in three layouts of one RTL: the block at 117.5 MHz (470 MS/s),
+2,180.64 x 1,364.58 um; its compact derivative, the same netlist on 1,944.96 x 1,217.16 um
+for chips that carry several of them; and the speed grade `ical_top_125` at 125 MHz
+(500 MS/s), a netlist of its own on the block's outline.
 
-| Block | Compact derivative |
-|---|---|
-| ![layout](runs/ical_top.png) | ![compact layout](runs/ical_top-compact.png) |
+| Block | Compact derivative | 125 MHz grade |
+|---|---|---|
+| ![layout](runs/ical_top.png) | ![compact layout](runs/ical_top-compact.png) | ![125 MHz layout](runs/ical_top-125.png) |
 
-**Status: release 1.5, signed off.** Release 1.5 is commit b2e0f71. It is revision C of
-both layouts (the plan, "Revision C"): the raw `adc_rst_n` net runs through chains of
+**Status: release 1.5 signed off; release 1.6 in progress, not signed off.** Release 1.5
+is commit b2e0f71 (block and derivative at 117.5 MHz), and the tables below give its
+figures. Release 1.6 adds the 125 MHz speed grade `ical_top_125` and is revision D of the
+block and the derivative (the plan, "Speed grade 125 MHz"); the section "Release 1.6 in
+progress" gives what its layouts reach today and what remains before its release runs.
+
+Release 1.5 is commit b2e0f71. It is revision C of both layouts (the plan, "Revision C"): the raw `adc_rst_n` net runs through chains of
 repeaters that the layout tool's crosstalk estimate no longer flags, the slow-stage repair
 mends the nets it lists, the hand-off timing models carry the closing arcs, the edge
 straps' stubs are widened and the decap budgets come from this netlist. In one clean
@@ -34,7 +40,8 @@ placement), and the items that remain open are listed below.
 | block | 1.3 | 04fd0f45074f08b36c096e63570043cd2c997452742dd3f64b4ab420f6bcecb3 | 172f47e787d2dfba0f405dc7521ce78c75f3f849ecfba895acf68962099018cc |
 | compact derivative | 1.3 | 50c40c8c7ec6387b987ed3fafed998fedac5ba2d66ac87cdeaa4f25db495875d | e5460a5179f93e09c519e2316d9fe7b480f314d073fab55182cb3b09874c7ad8 |
 
-Earlier releases are built from their own commits, each in a clean checkout:
+From this commit on, `make signoff` builds release 1.6's layouts (revision D, and the grade
+with `VARIANT=125`). Every release is built from its own commit, each in a clean checkout:
 
 | Release | Commit | Command |
 |---|---|---|
@@ -43,6 +50,7 @@ Earlier releases are built from their own commits, each in a clean checkout:
 | 1.2 | c636870 | `make signoff`, `make signoff VARIANT=compact` |
 | 1.3 | aa2cee2 | `make signoff`, `make signoff VARIANT=compact` (release 1.2's layouts rebuilt, then the ECO) |
 | 1.4 | bdb88d1 | `make signoff`, `make signoff VARIANT=compact` |
+| 1.5 | b2e0f71 | `make signoff`, `make signoff VARIANT=compact` |
 
 The RTL was frozen at commit 91dab21 (the plan, "RTL freeze") and changed once since, for
 R25, at commit 4f59fa0. The testbench is release 1.3's, locked, and the test cases are
@@ -123,6 +131,55 @@ the K1 runs; the record "Release 1.3" gives the ECO's nets, spares and paths, an
 record "Release 1.2" the decap of each region against its switched capacitance. The record
 "Compact derivative: outline trials" gives every outline that was tried for the derivative.
 
+## Release 1.6 in progress
+
+Release 1.6 keeps the RTL and testbench and changes the layouts; the plan's section "Speed
+grade 125 MHz" gives each change and its cause, and the run record "Release 1.6" gives the
+trials and the stopped release runs.
+
+- The 125 MHz speed grade `ical_top_125` has its own synthesis and layout at 8.0 ns on the
+  block's outline. Its constraints and design description are written from the block's
+  with the period changed, its limits are the locked ones at 8.0 ns and 500 MS/s, and its
+  testbench passes at 8.0 ns. The plan's section was reviewed before the release layouts
+  (findings R72 to R82).
+- The `adc_clk` reset is a designed distribution in every layout: a root beside the
+  synchronizer, `sg13g2_buf_16` repeaters at most 400 um apart round the SRAMs to a stage
+  in each region of at most 64 clear pins, and `sg13g2_buf_4` below each stage, all held
+  (release 1.5: 6.20 ns through 33 repair buffers). The `seq_clk` reset (96 pins, 1.65 ns)
+  showed no such fault and is left to the repairs.
+- Both modes' constraints set a 1.2 ns slew limit on the design, which sign-off's
+  electrical check holds (release 1.5: 396 pins of the block and 1,010 of the derivative
+  over 1.2 ns), and the slow-stage check runs in both modes of every layout.
+- The lower table channels are screened at global placement; decap stays out of the rows
+  beside the edge bars; the closing path carries no repair buffers; every input has a buffer
+  beside its pin; the routing repair runs a third round where the second leaves a miss.
+
+Trial layouts of the flow of commit 569a41e, each judged by a sign-off run of some of its
+checks (`--only`, the checks named) and the project's checks on the same parasitics; the
+block's decap budget changed after them (commit 89e9e27), and no layout of it was judged:
+
+| Figure | Block | Derivative | Grade at 8.0 ns |
+|---|---|---|---|
+| sign-off checks run | slack, electrical, power, drop | slack, electrical, clocks, power, drop | slack, electrical, power, drop |
+| setup, slow, func / shift | +0.856 / +13.547 ns | +0.705 / +12.866 ns | +0.730 / +13.573 ns |
+| hold, fast | +0.141 ns | +0.133 ns | +0.131 ns |
+| worst slew, both modes (limit 1.2 ns) | 1.077 ns | 1.172 ns | 1.020 ns |
+| latest `adc_clk` clear pin after the synchronizer | 2.090 ns | 1.895 ns | 2.041 ns |
+| `adc_clk` insertion / skew, slow | 2.864 / 0.367 ns | 2.621 / 0.354 ns | missed: 2.956 / 0.357 ns (2.9 ns kept) |
+| closing after `adc_rst_n` falls | 2.472 ns | 2.406 ns | 2.419 ns |
+| worst current density at 1.25 x peak | 36.3% of the LEF limit | 46.5% of the LEF limit | 37.9% of the LEF limit |
+| decap, least region | missed: 1.20 times (table east); the budget has since been regenerated | 2.07 times (table west) | 2.17 times (table west) |
+| global routing after placement, final line | 1 track, every edge free | 137 tracks (110 kept), every edge free | 6 tracks, every edge free |
+
+Before release 1.6 is signed off, its release runs must pass in one clean checkout of one
+commit: `make signoff` of each layout with every own check, `signoff run --release` of each
+configuration with all twelve fault entries caught, and `signoff lock` and CI. DRC, LVS, the
+views, scan flush, spares and the hand-off of this commit's layouts were last run at commit
+1d3fd7d, on the grade: SIGNOFF PASS (29 checks) and every own check passing at d7671d1, with
+the grade's insertion at 2.956 ns (2.9 ns kept) and its west table column at 1.97 times its
+switched capacitance. The grade's decap budget has since been regenerated; its insertion
+stays open.
+
 ## Repository
 
 | Folder | Contents |
@@ -131,10 +188,11 @@ record "Release 1.2" the decap of each region against its switched capacitance. 
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, its checks and the generator of `tests/cases/` |
 | `tests/` | generated test cases, the scan-shift and reset simulations of the routed netlist, and the damaging scripts of the fault entries |
-| `constraints/` | SDC for the functional and the scan-shift mode |
+| `constraints/` | SDC for the functional and the scan-shift mode; `grade125/` holds the 125 MHz grade's functional SDC, written by `scripts/speed_grade.py` |
+| `designs/` | the 125 MHz grade's design description for sign-off, written by `scripts/speed_grade.py` |
 | `flow/` | the layout scripts, one per stage, in OpenROAD's commands |
-| `scripts/` | the project's own checks: floorplan and scan targets, spare clusters, clock tree, grid current, scan flush, hand-off views and constraints, the sequencer port's closing after `adc_rst_n` falls; the grid analysis of a placed block; the worst-path and slow-stage listings of a sign-off run; the switched capacitance and decap of each region, which also writes the flow's decap budget |
-| `signoff/` | the sign-off configurations of the block and the compact derivative, and the locked limits |
+| `scripts/` | the project's own checks: floorplan and scan targets, spare clusters, clock tree, `adc_clk` reset distribution, grid current, scan flush, hand-off views and constraints, the sequencer port's closing after `adc_rst_n` falls, slow stages near the worst paths; the grid analysis of a placed block; the worst-path listing of a sign-off run; the switched capacitance and decap of each region, which also writes the flow's decap budget; the speed grade's constraints and design description |
+| `signoff/` | the sign-off configurations of the block, the compact derivative and the 125 MHz grade, and the locked limits |
 | `doc/` | the plan, the interface specification, the design review and the verification plan |
 | `runs/` | the run table, the run records, the layout, floorplan and grid pictures and the recorded sign-off figures |
 | `tools/` | which tool runs each step, their versions and their own scripts |
@@ -148,10 +206,10 @@ sign-off command, `signoff`, which judges every result.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model checks, the sign-off function checks (lock, design, bench, coverage, mutants), the flow through scan stitching and spare placement, the floorplan, scan and spare check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design; then the derivative through the same stage with its floorplan, scan and spare check and early sign-off |
-| `make gds` | the routed block and its GDS in `build/ical_top/final/`; with `VARIANT=compact`, the derivative in `build/ical_top_compact/final/` |
-| `make signoff` | the routed layout, the whole sign-off run of its configuration, then the hand-off views and the project's own checks (clock tree, grid current and taps, scan flush, reset, views, spares, closing); `VARIANT=compact` for the derivative |
-| `make handoff` | from a sign-off run of the same GDS: GDS, LEF abstract, Liberty and SPEF for the slow and fast corners, netlist, self-contained SDC of both modes and the tap currents in `build/ical_top/handoff/` (`build/ical_top_compact/handoff/` for the derivative) |
+| `make ci` | the test command: model checks, the check that the grade's constraints follow the block's, the sign-off function checks (lock, design, bench, coverage, mutants), the flow through scan stitching and spare placement, the floorplan, scan and spare check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design; then the derivative through the same stage with its floorplan, scan and spare check and early sign-off; then the grade's testbench at 8.0 ns, and the grade through the same stage with its checks and early sign-off |
+| `make gds` | the routed block and its GDS in `build/ical_top/final/`; with `VARIANT=compact` the derivative in `build/ical_top_compact/final/`, with `VARIANT=125` the grade, synthesized at 8.0 ns, in `build/ical_top_125/final/` |
+| `make signoff` | the routed layout, the whole sign-off run of its configuration, then the hand-off views and the project's own checks (clock tree, reset distribution, grid current and taps, scan flush, reset, views, spares, closing, slow stages in both modes); `VARIANT=compact` for the derivative, `VARIANT=125` for the grade |
+| `make handoff` | from a sign-off run of the same GDS: GDS, LEF abstract, Liberty and SPEF for the slow and fast corners, netlist, self-contained SDC of both modes and the tap currents in `build/ical_top/handoff/` (`build/ical_top_compact/handoff/` for the derivative, `build/ical_top_125/handoff/` for the grade) |
 | `make pictures` | the layout, floorplan and grid pictures in `runs/`, named after the variant |
 
 `.ci/run` installs the system packages it uses and runs `make ci`.
@@ -226,6 +284,25 @@ sign-off command, `signoff`, which judges every result.
 
 ## Open items
 
+- Release 1.6 is not signed off: its release runs (`make signoff` and `signoff run
+  --release` of each layout in one clean checkout of one commit) remain to be made, and
+  the grade's clock insertion reads 2.956 ns at the slow corner against the 2.9 ns kept
+  (3.0 ns required), its latest sink a slice 1 register below the odd SRAM. A trial with
+  the grade's table channels as clock regions of their own read 2.999 ns and was dropped.
+- The derivative's global routing after placement ends 137 tracks over (release 1.4's
+  figure, kept since revision C, is 110; release 1.5 had 168), every edge free. Most of it
+  lies in the die margins beside the lowest table SRAMs, which its 190 um channels leave
+  unscreened.
+- The channel screens hold slice 1's lower channel to 13% to 17% of its area at global
+  placement, about a third of what the plan meant; part of slice 1's registers then stand
+  below the odd SRAM, and the grade's worst path is a slice 1 write path (R75). A screen
+  that leaves more cells in the channel was not tried.
+- Removal at the clear pins shrinks with the faster distribution (+0.38 to +0.42 ns at the
+  fast corner against release 1.5's +0.66 ns in the block), and hold repair cannot pad the
+  held tree.
+- The derivative's worst slew at sign-off is within 28 ps of the 1.2 ns limit; the flow's
+  last repair works to 1.02 ns on its own extraction (a 15% margin, after a trial at 10%
+  read 1.206 ns at one scan input).
 - The block is 59% over its planned size: the lanes' multiplies and the table slices' fold
   and blend datapaths are larger than estimated. No branch filter length brings it near
   31,000 cells (the plan gives the figures).
@@ -236,39 +313,20 @@ sign-off command, `signoff`, which judges every result.
   `adc_rst_n` falls, and is dropped (review finding R42). Sign-off does not time the
   clear arcs; the project's closing check and the models' closing arcs do, and no
   simulation with delays sweeps the fall.
-- The raw `adc_rst_n` chains lower the estimate of crosstalk at every clear pin, but each
-  repeater passes on a glitch that crosses its threshold, the estimate's own threshold is
-  not known and no sign-off check judges crosstalk. A low glitch at the clear pins of
-  `u_adc_seq_reset` would drop both handshake outputs for two `seq_clk` edges (R65). No
-  testbench case forces such a glitch.
-- Shift-mode setup at the slow corner is +9.743 ns (block) and +9.378 ns (derivative),
-  0.598 and 0.732 ns below release 1.4's, against the 0.3 ns kept. The path is the
-  `adc_clk` reset tree behind the bypass multiplexer, which the repairs build as chains
-  of small buffers: in the block its deepest end moved from lane 0 (5.42 ns) to table slice
-  2 (6.00 ns), and in the derivative the multiplexer now hangs on the synchronizer's chain
-  and is reached after 1.25 ns. The shift constraints' 16 ns bound on paths from `adc_rst_n`
-  holds with over 9 ns to spare. A trial of the block with every fix read +9.732 ns.
-- K1: the block's global routing after placement ends 487 tracks over with 10 edges short
-  of tracks, in the 10 um die margin west of slice 1's odd SRAM, where slice 1's
-  write-data buffers below the SRAM reach its pins; the derivative ends 168 tracks over
-  (release 1.4: 110), again mostly in the die margins beside the lowest table SRAMs. Trials
-  with the same global placement ranged from 96 to 218 in the derivative and from 484 (every
-  edge free) to 487 in the block, with each change after placement (the run record
-  "Release 1.5").
-- The derivative's current density meets the 50% kept by 0.3 points. A trial read 28.3%,
-  but with plain fill in the bottom row east of the south-east tap; the release layout has
-  decap there, and that row of decap carries 0.175 mA beside the VDD edge bar as in release
-  1.4, which the wider stubs barely reduce. Keeping decap out of the rows beside the edge
-  bars would remove it; that needs a new layout.
+- The raw `adc_rst_n` chains and the reset distribution lower the estimate of crosstalk at
+  every clear pin, but each repeater passes on a glitch that crosses its threshold, the
+  estimate's own threshold is not known and no sign-off check judges crosstalk. A low
+  glitch at the clear pins of `u_adc_seq_reset` would drop both handshake outputs for two
+  `seq_clk` edges (R65). No testbench case forces such a glitch.
 - The decap budget is set by area, at 2.2 times each region's switched capacitance, not by
-  a droop target, and no dynamic drop analysis was run (review finding R37).
+  a droop target, and no dynamic drop analysis was run (review finding R37). Why decap in
+  the rows beside the edge bars raised the rail current was not found.
 - Three mutants survive the locked testbench: a missing reset that no port can show, the
   suppression of an interpolation when a clear meets a `TABLE_WRITE`'s last write in the
   same cycle, which the ports cannot place, and a table grant delayed by one cycle after a
   fold (the verification plan).
 - The hand-off SDCs give one reference pin per clock for both corners, while sign-off takes
-  each corner's mean arrival, so their port slacks differ from sign-off's, by up to 5.4 ps
-  (block) and 3.2 ps (derivative), within the views' 10 ps.
+  each corner's mean arrival, so their port slacks differ from sign-off's by a few
+  picoseconds, within the views' 10 ps (the run record gives each layout's gap).
 - About 0.10 mm2 of the derivative's named lane, estimator and snapshot logic sits in the
-  north band, among the table slices (review finding R27), as in release 1.3. Revision B
-  keeps the outline and density that cause it.
+  north band, among the table slices (review finding R27), as in release 1.3.
