@@ -69,8 +69,11 @@ next commit mends, and the fifth candidate's runs remain to be made:
    * - block sign-off at d7671d1
      - ``make signoff`` in the same checkout, the grade's build kept
      - 00:57
-     - not finished when this record was written
-     - not known
+     - 35 min
+     - SIGNOFF PASS, 29 checks; every own check passes (views largest model gap 5.3 ps,
+       closing 2.472 ns, reset distribution 2.090 ns). The lock check was not applicable,
+       because that checkout had no lock folder beside it; ``signoff lock`` passes in the
+       working tree. Later commits changed the block's routing margin and decap budget
 
 Release 1.5 at 8.0 ns
 ---------------------

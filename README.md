@@ -174,8 +174,9 @@ block's decap budget changed after them (commit 89e9e27), and no layout of it wa
 Before release 1.6 is signed off, its release runs must pass in one clean checkout of one
 commit: `make signoff` of each layout with every own check, `signoff run --release` of each
 configuration with all twelve fault entries caught, and `signoff lock` and CI. DRC, LVS, the
-views, scan flush, spares and the hand-off of this commit's layouts were last run at commit
-1d3fd7d, on the grade: SIGNOFF PASS (29 checks) and every own check passing at d7671d1, with
+views, scan flush, spares and the hand-off were last run at commit d7671d1, on the block
+(`make signoff`: SIGNOFF PASS, 29 checks, every own check passing), and at commit 1d3fd7d on
+the grade: SIGNOFF PASS (29 checks) and every own check passing at d7671d1, with
 the grade's insertion at 2.956 ns (2.9 ns kept) and its west table column at 1.97 times its
 switched capacitance. The grade's decap budget has since been regenerated; its insertion
 stays open.
