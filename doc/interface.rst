@@ -225,8 +225,8 @@ adjusted so that each set sums to zero.
      - -39, 410, -2458, -1024, 4096, -1229, 273, -29
      - 23, -307, 3072, -5576, 3072, -307, 23, 0
 
-An output cycle in which at least one lane saturates in step 6 increments
-``SATURATION_COUNT``.
+An output cycle with ``cor_valid`` = 1 in which at least one lane saturates in step 6
+increments ``SATURATION_COUNT``.
 
 Coefficient swap
 ~~~~~~~~~~~~~~~~
@@ -272,7 +272,8 @@ The interpolator starts on these events:
 For the last two events it uses the most recently registered ``temp_code``. The new set is
 ready at most 20 cycles after the start event. A start event that arrives while the
 interpolator is busy is held and served next; further events in that time are merged with
-it. Chirp starts closer than 32 cycles apart are outside this specification.
+it. The held run blends at the code of the latest event merged into it, taken when that
+event arrived (for a chirp start, the code registered with it). Chirp starts closer than 32 cycles apart are outside this specification.
 
 Fold
 ~~~~
@@ -293,7 +294,8 @@ estimator and the stored value v and confidence n of bin fb:
 
 When the estimate is marked invalid (see below), only the offset is folded, and the gain,
 skew and confidence of the bin stay as they are. Such a fold is still written and counts in
-``FOLD_COUNT``. When ``CONTROL.FOLD_ENABLE`` is 0 no fold is made.
+``FOLD_COUNT``. ``CONTROL.FOLD_ENABLE`` is read when the estimate ends, and if it is 0
+then no fold is made.
 
 Snapshot and estimator
 ----------------------
@@ -314,6 +316,9 @@ Later chirp starts affect a running capture as follows:
   new one at c2.
 * Any other chirp start while the memories are busy (capturing, or held by the estimator)
   increments ``SKIP_COUNT`` and starts nothing.
+
+``CONTROL.SNAPSHOT_ENABLE`` is read only at chirp starts, so clearing it while a capture
+runs lets that capture complete.
 
 A completed capture increments ``SNAPSHOT_COUNT`` and starts the estimator. The estimator
 frees the memories at most 2,100 cycles after the capture's last write; a chirp start in
@@ -354,7 +359,7 @@ The count of the last estimate is kept in ``ESTIMATOR_CYCLES``. The residuals go
 ``SKEW_RESIDUAL``, and the valid flag to ``STATUS.ESTIMATE_VALID``. These registers change
 during the last 200 cycles of an estimate, so they are read once ``STATUS.ESTIMATOR_BUSY``
 has fallen. ``ESTIMATOR_CYCLES`` counts from the cycle after the capture's last write to
-the fold write, both included. An invalid estimate
+the fold write, both included, or to the end of the estimate when no fold is made. An invalid estimate
 increments ``INVALID_COUNT``.
 
 Sequencer link
@@ -366,7 +371,9 @@ Transfers
 A command word is transferred at a rising edge of ``seq_clk`` at which ``seq_cmd_valid``
 and ``seq_cmd_ready`` are both 1, and a response word at an edge at which ``seq_rsp_valid``
 and ``seq_rsp_ready`` are both 1. While ``seq_rsp_valid`` is 1 and ``seq_rsp_ready`` is 0,
-``seq_rsp_data`` holds. Both directions cross to ``adc_clk`` through FIFOs of eight words.
+``seq_rsp_data`` holds. Once ``seq_rsp_valid`` is 1 it stays 1 until its word is taken,
+unless a reset clears it. The sequencer may drop ``seq_cmd_valid`` before its word is
+taken. Both directions cross to ``adc_clk`` through FIFOs of eight words.
 Packets are handled one at a time in arrival order, and a packet's response is complete in
 the response FIFO before the next packet is handled, so a stalled response also stalls
 commands.
@@ -394,7 +401,8 @@ data word has it clear.
    * - 15..0
      - write data (``REG_WRITE``), or bin count minus 1 in bits 6..0 (table operations)
 
-Bits 25..24, bit 23 of a table header and bits 15..7 of a table header are ignored.
+Bits 25..24, bit 23 of a table header, bits 15..7 of a table header, bits 27..24 of a
+register header and bits 15..0 of a ``REG_READ`` header are ignored.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -443,14 +451,15 @@ Each of these increments ``PACKET_ERROR_COUNT`` once and is otherwise dropped:
 * a data word that arrives while no packet is open (a stray word), except while the
   decoder drops words after a reset;
 * a header that arrives before the open ``TABLE_WRITE`` has all its data words. The bins
-  already completed stay written, the incomplete bin is dropped, and the new header is then
-  handled normally.
+  already completed stay written, the incomplete bin is dropped, no interpolation follows,
+  and the new header is then handled normally.
 
 Registers
 ---------
 
 Registers are 16 bits wide and live in the ``adc_clk`` domain. Writes to read-only
-registers and to unused addresses are ignored, and unused addresses read 0. Counters
+registers and to unused addresses are ignored, and unused addresses read 0. Bits that a
+register's row does not name read 0. Counters
 saturate at 0xFFFF and are cleared only by an ``adc_clk`` reset.
 
 .. list-table::
@@ -522,7 +531,8 @@ saturate at 0xFFFF and are cleared only by an ``adc_clk`` reset.
      - ``ESTIMATOR_CYCLES``
      - RO
      - 0
-     - cycles of the last estimate, from the last capture write to its fold write
+     - cycles of the last estimate, from the last capture write to its fold write, or to
+       the end of the estimate when no fold is made
    * - 0x10 + k
      - ``OFFSET_RESIDUAL[k]``
      - RO
@@ -664,7 +674,8 @@ Scan test
 ---------
 
 With ``test_mode`` = 1 the reset synchronizers are bypassed and each reset pin drives its
-domain's flops directly. ``adc_rst_n`` also clears ``seq_cmd_ready`` and ``seq_rsp_valid``,
+domain's flops directly, and the first input cycle is registered at the first ``adc_clk``
+edge after ``adc_rst_n`` rises. ``adc_rst_n`` also clears ``seq_cmd_ready`` and ``seq_rsp_valid``,
 which sit on chain 8, as it does in function. With ``scan_en`` = 1 every SRAM is disabled, so shifting never
 changes the memories. Chains 0 to 7 are clocked by ``adc_clk`` and chain 8 by ``seq_clk``.
 Until the chains are stitched in the layout, ``scan_out`` is 0.
