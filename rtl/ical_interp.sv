@@ -59,27 +59,23 @@ module ical_interp (
   end
 
   // shadow load and ready
-  logic loaded;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_load <= 1'b0;
-      loaded      <= 1'b0;
     end else begin
       shadow_load <= blend_done;
-      loaded      <= shadow_load;
     end
   end
 
-  // a set is ready one cycle after the lanes load it, which gives their shadow compare a
-  // cycle. a load withdraws the old set unless a swap takes it in the same cycle, and then
-  // ready stays set, because no chirp can follow in the next cycle
+  // a set is ready from the cycle after its load, in which the shadow registers hold it.
+  // a swap without a load takes the set and clears ready. a swap in the cycle of a load
+  // takes the set before it, and the loaded set is ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_ready <= 1'b0;
-    end else if (loaded) begin
+    end else if (shadow_load) begin
       shadow_ready <= 1'b1;
-    end else if (shadow_load != swap) begin
+    end else if (swap) begin
       shadow_ready <= 1'b0;
     end
   end

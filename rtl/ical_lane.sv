@@ -89,16 +89,9 @@ module ical_lane
     end
   end
 
-  // the compare lags the registers by one cycle, which is safe because a shadow set
-  // is never taken within two cycles of its load or of the previous swap
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_differs <= 1'b0;
-    end else begin
-      shadow_differs <= {shadow_offset_q, shadow_gain_q, shadow_skew_q} !=
-                        {active_offset, active_gain, active_skew};
-    end
-  end
+  // the shadow set against the active set, in the cycle in which a swap may take it
+  assign shadow_differs = {shadow_offset_q, shadow_gain_q, shadow_skew_q} !=
+                          {active_offset, active_gain, active_skew};
 
   // stage 0, boundary register
   logic [11:0] sample_q;

@@ -23,6 +23,76 @@
     check_active(where);
   endtask
 
+  // a chirp that meets the end of a TABLE_WRITE's interpolation takes the set completed last or the new
+  // one, never the active set of the chirp before
+  task automatic preload_chirp_sweep();
+    coef_set_t previous;
+    coef_set_t completed;
+    coef_set_t preloaded;
+    coef_set_t taken;
+    logic [63:0] words [128];
+    longint taken_before;
+    int waited;
+    int delay;
+    int outcome [3];
+    outcome = '{0, 0, 0};
+    reference_on = 1'b0;
+    for (int offset = 0; offset <= 40; offset++) begin
+      temp_idle = 12'd1234;
+      chirp_now($sformatf("before the preload sweep at %0d", offset));
+      temp_idle = 12'd2345;
+      chirp_now($sformatf("before the preload sweep at %0d", offset));
+      previous = model_active;
+      completed = model_shadow;
+      do begin
+        for (int b = 0; b < 2; b++) begin
+          words[b] = moderate_word();
+          words[b][63:48] = 16'($urandom_range(40, 1));
+          table_model[0][73 + b] = words[b];
+        end
+        preloaded = model_blend(temp_idle);
+      end while (preloaded == completed || preloaded == previous);
+
+      // the chirp comes offset + 8 cycles after the packet's last word is taken
+      taken_before = commands_taken;
+      table_write(0, 73, 2, words);
+      waited = 0;
+      while (commands_taken < taken_before + 9) begin
+        @(negedge adc_clk);
+        waited++;
+        if (waited > 2000)
+          abort("the preload sweep's TABLE_WRITE was never taken");
+      end
+      adc_cycles(offset);
+      next_chirp = adc_cycle + 8;
+      adc_cycles(60);
+      delay = offset + 8;
+
+      reg_read_block(REG_ACTIVE_OFFSET, 12);
+      for (int k = 0; k < 4; k++) begin
+        taken[k].offset = read_values[REG_ACTIVE_OFFSET + k];
+        taken[k].gain = read_values[REG_ACTIVE_GAIN + k];
+        taken[k].skew = read_values[REG_ACTIVE_SKEW + k];
+      end
+      if (taken == completed)
+        outcome[0]++;
+      else if (taken == preloaded)
+        outcome[1]++;
+      else if (taken == previous) begin
+        outcome[2]++;
+        fail($sformatf("a chirp %0d cycles after a preload's last word kept the set of the chirp before", delay));
+      end else
+        fail($sformatf("a chirp %0d cycles after a preload's last word took a set that was never blended", delay));
+      model_active = taken;
+    end
+    $display("preload sweep: the completed set %0d, the preloaded set %0d, no set %0d", outcome[0], outcome[1],
+             outcome[2]);
+    if (outcome[0] == 0 || outcome[1] == 0)
+      fail("the preload sweep did not reach both sides of the interpolation's end");
+    chirp_now("after the preload sweep");
+    reference_on = 1'b1;
+  endtask
+
   task automatic test_preload();
     logic [11:0] codes [8] = '{12'd0, 12'd15, 12'd16, 12'd4063, 12'd4064, 12'd4079, 12'd4080, 12'd4095};
     start_test("preload", 2.0e7);
@@ -74,6 +144,7 @@
     adc_cycles(40);
     model_shadow = model_blend(temp_idle);
     chirp_now("after a preload of an empty and a full bin");
+    preload_chirp_sweep();
 
     // chirps every 97 cycles over random input and changing codes
     chirp_period = 97;
