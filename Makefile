@@ -34,7 +34,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan pins scan power place_global scan_chains place_detail route_global placed \
         clock_trunk cts hold route route_repair finish gds picture pictures handoff \
-        early check_floorplan equivalence ci clean bench model function \
+        early check_floorplan check_gate equivalence ci clean bench model function \
         check_clock_tree check_grid_current check_scan_flush check_reset check_views check_spares check_closing \
         check_reset_tree check_slow_stages own_checks signoff grades FORCE
 
@@ -150,6 +150,11 @@ check_floorplan: $(BUILD)/7_scan_chains.odb
 	$(PLACE_AND_ROUTE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	python3 scripts/check_spares.py --placed $(BUILD)/7_scan_chains.def 2>&1 | tee $(LOGS)/check_spares_placed.log
 
+# the placement gate on its small case, which times every endpoint
+check_gate:
+	@mkdir -p $(LOGS)
+	GATE_CASE=tests/cases/gate $(PLACE_AND_ROUTE) flow/gate_case.tcl 2>&1 | tee $(LOGS)/check_gate.log
+
 # constraints and taps of the placed design, before routing
 early: $(BUILD)/7_scan_chains.odb
 	signoff run signoff/$(LAYOUT).toml --early $(BUILD)/7_scan_chains.def
@@ -162,7 +167,7 @@ equivalence: $(BUILD)/7_scan_chains.odb
 # what CI runs: model checks, the function checks of sign-off, then the flow through global
 # placement with its own checks, for the block, its compact derivative and the speed grade,
 # whose testbench runs at its own period
-ci: model grades function scan_chains check_floorplan equivalence early
+ci: model grades function check_gate scan_chains check_floorplan equivalence early
 ifeq ($(VARIANT),)
 	$(MAKE) VARIANT=compact scan_chains check_floorplan early
 	signoff run signoff/$(DESIGN)_125.toml --only lock,design,bench

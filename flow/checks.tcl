@@ -19,7 +19,8 @@ proc read_checked_sdc {file} {
 proc check_unconstrained {} {
   with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
   puts -nonewline $report
-  if {[regexp {unconstrained endpoints|no clock} $report]} {
+  # the timer words one endpoint and many alike, and names an unclocked register pin
+  if {[regexp -nocase {unconstrained endpoint|unclocked register|no clock} $report]} {
     flow_fail "unconstrained or unclocked endpoints, see above"
   }
 }

@@ -171,3 +171,18 @@ command = "make check_reset_tree VARIANT=$variant"
 says = "stands on the way to a region's stage"
 release = true
 needs = ["$build/final/ical_top.v", "$build/handoff/ical_top_slow_1p08V_125C.spef"]
+
+# the placement gate fails on a single unconstrained endpoint and on an unclocked register
+[[fault]]
+name = "gate_output_delay_removed"
+patch = "tests/faults/gate_output_delay_removed.patch"
+command = "make check_gate"
+says = "FLOW CHECK FAILED: unconstrained or unclocked endpoints"
+release = true
+
+[[fault]]
+name = "gate_clock_removed"
+patch = "tests/faults/gate_clock_removed.patch"
+command = "make check_gate"
+says = "FLOW CHECK FAILED: unconstrained or unclocked endpoints"
+release = true
