@@ -517,8 +517,10 @@ Open items
 - From release 1.5 on the timing models carry the two closing arcs (R48); the models of
   releases 1.0 to 1.4 do not, and for those the project's closing check and the section
   Resets give the figures.
-- Three mutants survive the testbench, which is held unchanged: a missing reset of
+- Four mutants survive the testbench, which is held unchanged: a missing reset of
   ``u_estimator.operand_first`` that no port can show, the suppression of an interpolation
   when a clear meets the last write of a ``TABLE_WRITE`` in the same cycle, which the ports
-  cannot place, and a table grant delayed by one cycle after a fold, which no specified
-  latency bounds closely enough.
+  cannot place, a table grant delayed by one cycle after a fold, which no specified
+  latency bounds closely enough, and lane 3's estimator results loaded in every cycle of
+  lane 3's work, which shows only in the last 200 cycles of an estimate, while the
+  registers may change.

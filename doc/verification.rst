@@ -345,7 +345,10 @@ Runs
    * - ``+test=preload +seed=8``
      - three preloads of the whole table, each followed by a chirp that must take the
        preloaded set, chirps at the codes of R7, a bin with zero confidence beside a full
-       one, and chirps 97 cycles apart over random input and codes (R1, R2, R12)
+       one, chirps 97 cycles apart over random input and codes (R1, R2, R12), and a chirp
+       swept over 8 to 48 ``adc_clk`` cycles after the last word of a two-bin
+       ``TABLE_WRITE``, which must take the set completed before it or the new one, never
+       the active set of the chirp before, and must reach both
 
 Every test after a reset checks that ``seq_cmd_ready`` rises within 8 ``seq_clk`` cycles of
 the later release and that the command word waiting then is taken at that edge and handled
@@ -498,23 +501,24 @@ mutants from the RTL. Release 1.0's figures come from the release run of commit 
 (the run record "Release 1.0"), with the bench of that release and signoff 1.6d. Its
 coverage figures equal those of the commit that fixed the estimate's length, before the
 ``release`` case and the port test were added, and a mutants run on commit 7a377b1, before
-these bench changes, gave the same figures and survivors. Release 1.4's figures come from
-sign-off's function checks on its ``rtl/`` and the locked ``tb/``.
+these bench changes, gave the same figures and survivors. The present figures come from
+sign-off's function checks (lock, design, bench, coverage, mutants) on the ``rtl/`` and the
+locked ``tb/`` of commit 33141a0, whose RTL change redrew some mutants.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 1.4
+     - Commit 33141a0
      - Bar
    * - lines
      - 98.5% (996 of 1011)
-     - 98.348% (1,012 of 1,029)
+     - 98.335% (1,004 of 1,021)
      - 90%
    * - branches
      - 97.2% (422 of 434)
-     - 97.079% (432 of 445)
+     - 97.065% (430 of 443)
      - 90%
    * - mutants, all modules
      - 28 of 30 caught
@@ -522,7 +526,7 @@ sign-off's function checks on its ``rtl/`` and the locked ``tb/``.
      - 26
    * - mutants, control logic
      - 19 of 20 caught
-     - 19 of 20 caught
+     - 18 of 20 caught, 1 set aside
      - 14
 
 In release 1.0 the lines not reached were the saturation of the gain, skew and offset
@@ -535,8 +539,8 @@ aside in release 1.0 by the sign-off command as scan-mode or idle-pin changes an
 The property that the first two would break, that no SRAM is enabled during shift, is held
 by the scan flush simulation of the routed netlist.
 
-Three mutants survive on release 1.4's RTL, the same three as on release 1.3's patched
-sources:
+Four mutants survive on the present RTL: the three that survived on releases 1.3 to 1.5,
+and mutant 110, which the RTL change of commit 33141a0 brought into the draw:
 
 .. list-table::
    :header-rows: 1
@@ -554,6 +558,10 @@ sources:
    * - 93 (control)
      - ``rtl/ical_table.sv:80``
      - ``state == FOLD_STORE`` stuck at 0, in the logic of ``u_table.free``
+   * - 110 (control)
+     - ``rtl/ical_estimator.sv:464``
+     - ``u_estimator.lane_write`` stuck at 1 in ``lane_write & (lane == 2'd3)``, in the
+       logic of ``u_estimator.u_lane_gate_3.enable``
 
 * Mutant 28. The flop is clocked only in the estimator's loop, and the next loop
   overwrites it before the first word while every accumulator that it could clear is
@@ -567,6 +575,12 @@ sources:
   starts no blend. This mutant stays a listed miss.
 * Mutant 93. A request that waits for a fold is granted one cycle later, and no response
   latency or blend time is specified closely enough for a port to show it.
+* Mutant 110. Lane 3's result registers load in every cycle in which lane 3 is worked,
+  not only at the end of its second field, and the last load is the right one. The
+  intermediate values show only while lane 3 is worked, in the last 200 cycles of an
+  estimate, when the specification lets these registers change and has them read after
+  ``STATUS.ESTIMATOR_BUSY`` falls. This is found by reading the RTL, not by a run; the
+  mutant stays a listed miss, since the testbench is locked.
 
 Sign-off side checks
 --------------------

@@ -52,9 +52,11 @@ with `VARIANT=125`). Every release is built from its own commit, each in a clean
 | 1.4 | bdb88d1 | `make signoff`, `make signoff VARIANT=compact` |
 | 1.5 | b2e0f71 | `make signoff`, `make signoff VARIANT=compact` |
 
-The RTL was frozen at commit 91dab21 (the plan, "RTL freeze") and changed once since, for
-R25, at commit 4f59fa0. The testbench is release 1.3's, locked, and the test cases are
-those of commit ef89dd8.
+The RTL was frozen at commit 91dab21 (the plan, "RTL freeze") and changed twice since: for
+R25 at commit 4f59fa0, and at commit 33141a0 so that a chirp start at the end of a
+`TABLE_WRITE`'s interpolation takes the completed set. The testbench is the locked one,
+whose preload run sweeps a chirp over that end, and the test cases are those of commit
+ef89dd8.
 
 ## Targets and results
 
@@ -322,10 +324,11 @@ sign-off command, `signoff`, which judges every result.
 - The decap budget is set by area, at 2.2 times each region's switched capacitance, not by
   a droop target, and no dynamic drop analysis was run (review finding R37). Why decap in
   the rows beside the edge bars raised the rail current was not found.
-- Three mutants survive the locked testbench: a missing reset that no port can show, the
+- Four mutants survive the locked testbench: a missing reset that no port can show, the
   suppression of an interpolation when a clear meets a `TABLE_WRITE`'s last write in the
-  same cycle, which the ports cannot place, and a table grant delayed by one cycle after a
-  fold (the verification plan).
+  same cycle, which the ports cannot place, a table grant delayed by one cycle after a
+  fold, and lane 3's estimator results loaded in every cycle of lane 3's work, which shows
+  only while the specification lets those registers change (the verification plan).
 - The hand-off SDCs give one reference pin per clock for both corners, while sign-off takes
   each corner's mean arrival, so their port slacks differ from sign-off's by a few
   picoseconds, within the views' 10 ps (the run record gives each layout's gap).
