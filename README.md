@@ -199,6 +199,7 @@ stays open.
 | `doc/` | the plan, the interface specification, the design review and the verification plan |
 | `runs/` | the run table, the run records, the layout, floorplan and grid pictures and the recorded sign-off figures |
 | `tools/` | which tool runs each step, their versions and their own scripts |
+| `eco/` | release 1.3's metal-only ECO of release 1.2's layouts: its RTL and testbench patches, scripts, make rules and sign-off configurations, which the present layouts do not need; they run in a checkout of commit aa2cee2, where they stand at their paths, and neither the build nor CI reads them |
 
 ## Building
 
