@@ -200,6 +200,21 @@ the grade's folder in place of the block's.
 
 The compact derivative exists for the 117.5 MHz grade only.
 
+Coefficient swap after a TABLE_WRITE
+------------------------------------
+
+Every interpolation ends with a load of the shadow set. In releases 1.0 to 1.5 the set is
+marked ready only in the second cycle after that load, so a chirp start whose registered
+strobe falls in the first one keeps the active set of the chirp before, although a
+completed set exists (the interface specification, sections Coefficient swap and Requests
+that meet). Only an interpolation started by the end of a ``TABLE_WRITE``, or held behind
+one, can meet a chirp there: seen from the ports, a chirp about 19 ``adc_clk`` cycles after
+the packet's last data word is taken, give or take a cycle of the crossing, once for each
+``TABLE_WRITE``. A chip on those releases keeps its chirp starts out of that window, or
+sends its ``TABLE_WRITE`` packets at least 48 cycles before the next chirp start. From
+release 1.6 on the set is ready in the cycle after its load, and such a chirp takes the
+completed set.
+
 Outline and layers
 ------------------
 

@@ -783,3 +783,16 @@ to fail on a bad input made by a flag:
    * - slow stages
      - ``SLOW_STAGES_SLEW=0.3`` lowers the slew limit (48 pins within 1 ns of the worst,
        exit 1)
+
+Placement gate
+~~~~~~~~~~~~~~
+
+The flow's global placement stage stops when the timer's setup check reports an
+unconstrained endpoint, an unclocked register or latch pin, or a clock that reaches no
+register. ``make check_gate``, part of ``make ci``, runs the same gate on a small case in
+``tests/cases/gate``: two registers in series to an output and a register on a second
+clock whose input is held at 1, all timed. Two fault entries damage its constraints: one
+drops the output delay, which leaves a single unconstrained endpoint, and one drops the
+second clock, which leaves one unclocked register pin and no unconstrained endpoint. Each
+makes the gate stop; both passed the gate before it matched the singular and the
+unclocked pin, and the clean case passes.

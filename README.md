@@ -210,7 +210,7 @@ sign-off command, `signoff`, which judges every result.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model checks, the check that the grade's constraints follow the block's, the sign-off function checks (lock, design, bench, coverage, mutants), the flow through scan stitching and spare placement, the floorplan, scan and spare check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design; then the derivative through the same stage with its floorplan, scan and spare check and early sign-off; then the grade's testbench at 8.0 ns, and the grade through the same stage with its checks and early sign-off |
+| `make ci` | the test command: model checks, the check that the grade's constraints follow the block's, the sign-off function checks (lock, design, bench, coverage, mutants), the placement gate on its small case, the flow through scan stitching and spare placement, whose global placement stops on an unconstrained endpoint, an unclocked register or a constraint that matches nothing, the floorplan, scan and spare check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design; then the derivative through the same stage with its floorplan, scan and spare check and early sign-off; then the grade's testbench at 8.0 ns, and the grade through the same stage with its checks and early sign-off |
 | `make gds` | the routed block and its GDS in `build/ical_top/final/`; with `VARIANT=compact` the derivative in `build/ical_top_compact/final/`, with `VARIANT=125` the grade, synthesized at 8.0 ns, in `build/ical_top_125/final/` |
 | `make signoff` | the routed layout, the whole sign-off run of its configuration, then the hand-off views and the project's own checks (clock tree, reset distribution, grid current and taps, scan flush, reset, views, spares, closing, slow stages in both modes); `VARIANT=compact` for the derivative, `VARIANT=125` for the grade |
 | `make handoff` | from a sign-off run of the same GDS: GDS, LEF abstract, Liberty and SPEF for the slow and fast corners, netlist, self-contained SDC of both modes and the tap currents in `build/ical_top/handoff/` (`build/ical_top_compact/handoff/` for the derivative, `build/ical_top_125/handoff/` for the grade) |
