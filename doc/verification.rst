@@ -788,8 +788,8 @@ Placement gate
 ~~~~~~~~~~~~~~
 
 The flow's global placement stage stops when the timer's setup check reports an
-unconstrained endpoint, an unclocked register or latch pin, or a clock that reaches no
-register. ``make check_gate``, part of ``make ci``, runs the same gate on a small case in
+unconstrained endpoint or a register or latch pin without a clock, in either of the
+timer's wordings. ``make check_gate``, part of ``make ci``, runs the same gate on a small case in
 ``tests/cases/gate``: two registers in series to an output and a register on a second
 clock whose input is held at 1, all timed. Two fault entries damage its constraints: one
 drops the output delay, which leaves a single unconstrained endpoint, and one drops the
