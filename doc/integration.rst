@@ -338,7 +338,7 @@ findings R25 and R42). Closing times are at the slow corner with a 10 fF load.
    * - Behaviour
      - Releases 1.0 to 1.2
      - Release 1.3
-     - Releases 1.4 and 1.5
+     - Releases 1.4 to 1.6
    * - ``seq_cmd_ready`` and ``seq_rsp_valid`` after the fall
      - can stay 1 for up to four ``seq_clk`` edges
      - 0 within 3 ns in the block, and 3.041 ns in the derivative
@@ -355,11 +355,12 @@ findings R25 and R42). Closing times are at the slow corner with a 10 fF load.
      - not applicable
      - 2.569 ns block, 3.041 ns derivative
      - release 1.4: 2.579 ns block, 2.082 ns derivative; release 1.5: 2.556 ns block,
-       2.278 ns derivative
+       2.278 ns derivative; release 1.6: 2.288 ns block, 2.481 ns derivative, 2.277 ns
+       grade
    * - closing arcs in the timing models
      - none
      - none
-     - release 1.5 only, both corners
+     - releases 1.5 and 1.6, both corners
    * - spare cells in use
      - none
      - five in each layout
@@ -503,9 +504,12 @@ rebuilds the base layers of both layouts, so the synchronizer's registers are or
 cells on chain 8.
 
 Decap fills part of the free rows of every region, to twice the region's switched
-capacitance per cycle at the peak workload. Release 1.5 places it from budgets of 2.2 times
-the switched capacitance of its own netlist, and every region of both layouts holds 2.12
-to 2.22 times (508 pF in the block, 527 pF in the derivative). Release 1.4 placed it from
+capacitance per cycle at the peak workload. Release 1.6 places it from budgets of 2.2 times
+the switched capacitance of trial layouts, and every region holds 2.01 to 3.81 times in the
+block (521 pF), 2.20 to 2.21 times in the derivative (536 pF) and 2.16 to 2.20 times at
+125 MHz in the grade (514 pF). Release 1.5 placed it from budgets of 2.2 times the
+switched capacitance of its own netlist, and every region of both layouts held 2.12 to
+2.22 times (508 pF in the block, 527 pF in the derivative). Release 1.4 placed it from
 the same region budgets as release 1.2. In release 1.2 the block held 458 pF of decap in oxide capacitance
 (11,437 cells, 124,597 um2) and the derivative 462 pF (11,317 cells, 125,413 um2), about
 340 pF under bias at 1.2 V, against a switched capacitance of about 232 pF a cycle. This is

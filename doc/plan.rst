@@ -1976,9 +1976,11 @@ layouts:
 - the sequencer port's synchronizer, bypass and gate stand beside the port's registers,
   the repair buffers after the synchronizer come off, a ``sg13g2_buf_16`` drives the two
   clear pins and the registers on the path drive only the next cell (R73);
-- the decap budgets of the block and the derivative come from revision D trials at 2.2
-  times each region's switched capacitance, since revision C's left two regions of the
-  block under 2.0, and the derivative counts decap within 20 um of its longer trunk;
+- the decap budgets come from trial layouts at 2.2 times each region's switched
+  capacitance, since revision C's left two regions of the block under 2.0: the block's
+  from a revision D trial, the derivative's and the grade's from the layouts of the mended
+  netlist, which had moved their regions' switched capacitance; and the derivative counts
+  decap within 20 um of its longer trunk;
 - a spare cluster whose fallback point would leave its spread in a channel's mouth moves
   just past the mouth's open end, since the slew limit moved the derivative's global
   placement and put one cluster's centre 11 um inside a mouth;

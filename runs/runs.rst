@@ -522,3 +522,102 @@ macros, in um2.
      - not recorded
      - 0
      - 1,014,954
+   * - trial-e
+     - working tree of 1f4d5d8
+     - block, routed, with the mended RTL; sign-off subset (bench, size, placement, routing, power, ir, slack, clocks, electrical, constrained, exceptions, goals), each a pass
+     - +0.527
+     - 0
+     - +0.136
+     - 1,328 after placement, 77 edges short
+     - not run
+     - 1,013,948
+   * - trial-e-compact
+     - working tree of 1f4d5d8
+     - derivative, routed; the same subset, each a pass; north strip decap 1.92 times
+     - +0.589
+     - 0
+     - +0.140
+     - 50 after placement
+     - not run
+     - 1,015,180
+   * - trial-e-125
+     - working tree of 1f4d5d8
+     - 125 MHz grade, routed; the same subset at 8.0 ns, each a pass; east table column decap 1.42 times
+     - +0.346
+     - 0
+     - +0.141
+     - 1,629 after placement, 256 edges short
+     - not run
+     - 1,014,211
+   * - gr-old-rtl
+     - working tree of c293865 with the RTL and testbench of f59be8b
+     - block, global route after placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 after placement, every edge free
+     - not run
+     - not recorded
+   * - routed-bound-0.85
+     - working tree of c293865 with the routed slow-stage bound at 0.85 ns and a further round while a slow stage remains
+     - 125 MHz grade, routed: the same slow stage left after every round; dropped
+     - +0.459 (the flow's extraction)
+     - 0
+     - +0.140 (the flow's extraction)
+     - not recorded
+     - not run
+     - not recorded
+   * - signoff-125-1.6
+     - c293865
+     - make signoff VARIANT=125 in a clean checkout: SIGNOFF PASS, 30 checks; every own check passes but the slow-stage check in the functional mode
+     - +0.322
+     - 0
+     - +0.141
+     - 1,629 after placement, 0 after detailed routing
+     - 0
+     - 1,014,139
+   * - signoff-1.6
+     - c293865
+     - make signoff in the same checkout: SIGNOFF PASS, 30 checks, every own check passing
+     - +0.527
+     - 0
+     - +0.136
+     - 1,328 after placement, 0 after detailed routing
+     - 0
+     - 1,013,948
+   * - compact-signoff-1.6
+     - c293865
+     - make signoff VARIANT=compact in the same checkout: SIGNOFF PASS, 30 checks, every own check passing
+     - +0.590
+     - 0
+     - +0.141
+     - 50 after placement, 0 after detailed routing
+     - 0
+     - 1,015,162
+   * - release-125-1.6
+     - c293865
+     - signoff run --release of the grade, the same checkout and build: SIGNOFF PASS, 31 checks, fourteen faults caught
+     - +0.322
+     - 0
+     - +0.141
+     - 1,629 after placement, 0 after detailed routing
+     - 0
+     - 1,014,139
+   * - release-1.6
+     - c293865
+     - signoff run --release of the block, the same checkout and build: SIGNOFF PASS, 31 checks, fourteen faults caught
+     - +0.527
+     - 0
+     - +0.136
+     - 1,328 after placement, 0 after detailed routing
+     - 0
+     - 1,013,948
+   * - compact-release-1.6
+     - c293865
+     - signoff run --release of the derivative, the same checkout and build: SIGNOFF PASS, 31 checks, fourteen faults caught
+     - +0.590
+     - 0
+     - +0.141
+     - 50 after placement, 0 after detailed routing
+     - 0
+     - 1,015,162

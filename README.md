@@ -14,25 +14,27 @@ for chips that carry several of them; and the speed grade `ical_top_125` at 125 
 |---|---|---|
 | ![layout](runs/ical_top.png) | ![compact layout](runs/ical_top-compact.png) | ![125 MHz layout](runs/ical_top-125.png) |
 
-**Status: release 1.5 signed off; release 1.6 in progress, not signed off.** Release 1.5
-is commit b2e0f71 (block and derivative at 117.5 MHz), and the tables below give its
-figures. Release 1.6 adds the 125 MHz speed grade `ical_top_125` and is revision D of the
-block and the derivative (the plan, "Speed grade 125 MHz"); the section "Release 1.6 in
-progress" gives what its layouts reach today and what remains before its release runs.
-
-Release 1.5 is commit b2e0f71. It is revision C of both layouts (the plan, "Revision C"): the raw `adc_rst_n` net runs through chains of
-repeaters that the layout tool's crosstalk estimate no longer flags, the slow-stage repair
-mends the nets it lists, the hand-off timing models carry the closing arcs, the edge
-straps' stubs are widened and the decap budgets come from this netlist. In one clean
-checkout of b2e0f71, `make signoff` and `make signoff VARIANT=compact` each rebuilt their
-layout and gave SIGNOFF PASS with the project's own checks passing, and `signoff run
---release` of each configuration gave SIGNOFF PASS with all eleven fault entries caught
-(the run record "Release 1.5"). The documents and records came after b2e0f71. Two kept
-figures are missed (shift-mode setup against release 1.4's, and global routing after
-placement), and the items that remain open are listed below.
+**Status: release 1.6 is commit c293865. The block and the compact derivative are signed off
+with every own check passing; the 125 MHz grade has SIGNOFF PASS and its release run, but
+one own check fails.** In one clean checkout of c293865 with an empty build folder, `make signoff`, `make signoff VARIANT=compact` and `make signoff
+VARIANT=125` each rebuilt their layout and gave SIGNOFF PASS (30 checks), and `signoff run
+--release` of each configuration gave SIGNOFF PASS (31 checks) with all fourteen fault
+entries caught; the lock check passed in every run (the run record "Release 1.6").
+Every own check of the block and the derivative passes. On the grade every own check passes except the
+slow-stage check of the functional mode: one pin, the data input of
+`u_table.u_slice_1.even_q[29]`, reads 1.011 ns of slew (1.0 ns allowed) on a path 0.46 ns
+from the worst, so the grade is not signed off; its shift mode passes. Release 1.6 is
+revision D of the block and the derivative and adds the grade (the plan, "Speed grade 125
+MHz"), and it carries two mends: a chirp start that meets the end of a `TABLE_WRITE`'s
+interpolation takes the completed set (commit 33141a0), and the placement gate stops on a
+single unconstrained endpoint and on an unclocked register (commit 1f4d5d8). Kept figures
+that release 1.6 misses, and the causes, are listed under the open items.
 
 | Layout | release | routed netlist `ical_top.v`, SHA-256 | routed DEF `ical_top.def`, SHA-256 |
 |---|---|---|---|
+| block | 1.6 | 837d87a852ef6ca2b28b93f68e4d501c018c1a4386647f5b6d7bf2d9541a3f9f | a09d530d1e80c239b92e5d9f23ddedb11d7c92d32e976d3a0a62eed0ef82bd81 |
+| compact derivative | 1.6 | 1b9603807dd30b50bda8f390334ea1ddda6a898fd76ff1db170e6e21d25e5ec2 | a200a7f41197d346dfa8d260371f0ddce7b6109745e8f4d79b5e3d2e26daa8a2 |
+| 125 MHz grade | 1.6 | 52292dda1ef8d2b1e301dc7bb72a286e4a58101424306de6dd614706e5862cd6 | d539cba2fd394249edf54971134685556bd83f602589e9af279a605308f23d1a |
 | block | 1.5 | 563046a29c718dc61706c86c15faf9888e4afd96804265152881ef2d91c23649 | 71e305a9fa716dc65900b48433f116129220c01ddb9423865a021a8e35e9d8bf |
 | compact derivative | 1.5 | 3b5b6129e9dfbff8cbd79ac86168a7789464d9a22770ef67dbc01f634c84cd1c | c647d00b44bf57e05fe079f82d7903e7d356e47f9eb1cf70399fa055f8ca7d61 |
 | block | 1.4 | 78cd174ad9a97f6040a0a6b6ba18102ea7fd644ad121a321221388e342786040 | 78a2d6507a8c67e09bfd394eb282cc68d248713772265256963601301a8709d5 |
@@ -40,17 +42,17 @@ placement), and the items that remain open are listed below.
 | block | 1.3 | 04fd0f45074f08b36c096e63570043cd2c997452742dd3f64b4ab420f6bcecb3 | 172f47e787d2dfba0f405dc7521ce78c75f3f849ecfba895acf68962099018cc |
 | compact derivative | 1.3 | 50c40c8c7ec6387b987ed3fafed998fedac5ba2d66ac87cdeaa4f25db495875d | e5460a5179f93e09c519e2316d9fe7b480f314d073fab55182cb3b09874c7ad8 |
 
-From this commit on, `make signoff` builds release 1.6's layouts (revision D, and the grade
-with `VARIANT=125`). Every release is built from its own commit, each in a clean checkout:
+Every release is built from its own commit, each in a clean checkout:
 
 | Release | Commit | Command |
 |---|---|---|
 | 1.0 | ef89dd8 | `make signoff` |
 | 1.1 | 7c3230b | `make signoff`, and `make signoff VARIANT=compact` for the derivative |
 | 1.2 | c636870 | `make signoff`, `make signoff VARIANT=compact` |
-| 1.3 | aa2cee2 | `make signoff`, `make signoff VARIANT=compact` (release 1.2's layouts rebuilt, then the ECO) |
+| 1.3 | aa2cee2 | `make signoff`, `make signoff VARIANT=compact` (release 1.2's layouts rebuilt, then the ECO, whose files `eco/` keeps) |
 | 1.4 | bdb88d1 | `make signoff`, `make signoff VARIANT=compact` |
 | 1.5 | b2e0f71 | `make signoff`, `make signoff VARIANT=compact` |
+| 1.6 | c293865 | `make signoff`, `make signoff VARIANT=compact`, `make signoff VARIANT=125` |
 
 The RTL was frozen at commit 91dab21 (the plan, "RTL freeze") and changed twice since: for
 R25 at commit 4f59fa0, and at commit 33141a0 so that a chirp start at the end of a
@@ -60,11 +62,12 @@ ef89dd8.
 
 ## Targets and results
 
-Figures of release 1.5 come from the `make signoff` runs of its layouts in a clean checkout
-of b2e0f71 and the project's checks on the same layouts (the run record "Release 1.5"),
-unless the last column names another source. The global routing after placement (K1) comes
-from the same flow in the working tree, whose layouts the clean checkout rebuilt bit for
-bit (the same routed DEF hashes).
+Figures of release 1.6 come from the `make signoff` run of each layout in the clean checkout
+of c293865 and the project's checks in the same run (the run record "Release 1.6"), unless
+the last column names another source. Global routing after placement, the routing logs,
+decap and the starting utilization come from the same flow in the working tree at
+c293865, whose layouts the clean checkout rebuilt bit for bit (the same routed netlist and
+DEF hashes).
 
 ### Block
 
@@ -73,30 +76,32 @@ bit (the same routed DEF hashes).
 | throughput | 4 samples per cycle, 470 MS/s | 4.0, 470 MS/s | testbench, sustained workload run |
 | latency, ADC input to downstream register | at most 13 cycles | 13 | testbench, every run |
 | estimate, last capture write to fold | under 3,500 cycles | 2,228 | testbench |
-| setup slack, slow corner, 250 ps uncertainty, 5% OCV | at least 0, and +0.5 ns kept | +0.721 ns | sign-off |
-| shift-mode setup slack, slow corner | no worse than release 1.4's +10.341 ns less 0.3 ns | missed: +9.743 ns | sign-off |
-| hold slack, slow and fast corners, 50 ps | at least 0, and +0.1 ns kept at fast | +0.378 ns slow, +0.140 ns fast | sign-off |
-| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.793 ns slow, 1.257 ns fast | project clock-tree check |
-| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.336 ns slow, 0.192 ns fast | project clock-tree check |
-| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.38% (4.55 mV), VSS 0.31% (3.78 mV) | sign-off |
-| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 27% (Metal1 VSS rail, 0.272 mA/um) | project current-density check |
-| current per tap at the peak workload | at least 5% of its rail | 14.2% to 28.4% | project tap-current view |
-| peak-workload power | about 60 mW planned | 39.6 mW | sign-off |
+| setup slack, slow corner, 250 ps uncertainty, 5% OCV | at least 0, and +0.5 ns kept | +0.527 ns | sign-off |
+| shift-mode setup slack, slow corner | at least release 1.4's +10.341 ns | +13.404 ns, set by the reset distribution | sign-off |
+| hold slack, slow and fast corners, 50 ps | at least 0, and +0.1 ns kept at fast | +0.384 ns slow, +0.136 ns fast | sign-off |
+| `adc_clk` reset distribution | every clear pin within 3.0 ns of the synchronizer, slow corner | 2.226 ns (`u_table.u_slice_2.even_q[43]`), 162 region stages; recovery there +5.255 ns, worst removal +0.342 ns at fast | project reset-distribution check; timer on sign-off's parasitics |
+| slew | at most 1.2 ns in every mode and corner | 1.103 ns worst, both modes | sign-off |
+| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst, both modes | none | project slow-stage check |
+| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.783 ns slow, 1.234 ns fast | project clock-tree check |
+| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.398 ns slow, 0.205 ns fast | project clock-tree check |
+| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.34% (4.08 mV), VSS 0.33% (3.93 mV) | sign-off |
+| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 43.6% (Metal1 VSS rail, 0.436 mA/um) | project current-density check |
+| current per tap at the peak workload | at least 5% of its rail | 14.7% to 29.6% | project tap-current view |
+| peak-workload power | about 60 mW planned | 39.8 mW | sign-off |
 | die area | at most 2,976,000 um2 | 2,975,658 um2 (2,180.64 x 1,364.58 um) | sign-off |
-| starting utilization | 52% | 53.4% with spares | CI floorplan check |
-| size | about 31,000 cells | 49,477 | synthesis; see the plan, "Size and branch filter length" |
-| spare cells | 1% to 2% of the cell area, every cell within 500 um of a cluster, none in a channel mouth | 56 clusters, 1,232 cells, 1.80%, every cell within 493 um of one, none in a mouth, all unused | project spare check |
-| decap | twice each region's switched capacitance | 508 pF in 12,407 cells, 2.20 times 231 pF; every region 2.12 (table east) to 2.22 (table west) | flow and `scripts/switched_capacitance.py` |
-| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst | none, in both modes | `scripts/slow_stages.tcl` |
-| global routing after placement (K1) | at most 850 tracks over, 297 in the west mouth, every edge free | missed: 487, 131 in the west mouth, 10 edges short of tracks | router's final line, stage `9_route_global` |
-| clock nets losing their rule in routing (GRT-0273) | none | none in any routing stage | routing logs |
+| starting utilization | 52% | 53.6% with spares | floorplan check |
+| size | about 31,000 cells | 49,466 | synthesis; see the plan, "Size and branch filter length" |
+| spare cells | 1% to 2% of the cell area, every cell within 500 um of a cluster, none in a channel mouth | 56 clusters, 1,232 cells, 1.74%, every cell within 452 um of one, none in a mouth, all unused | project spare check |
+| decap | twice each region's switched capacitance | 521 pF in 12,691 cells, 2.24 times 232.5 pF; every region 2.01 (north strip) to 3.81 (table west) | flow and `scripts/switched_capacitance.py` |
+| global routing after placement (K1) | every edge free | missed: 1,328 tracks over, 77 edges short of tracks, in slice 1's channel and its mouth and in the die margin west of slice 1 | router's last lines, stage `9_route_global` |
+| clock nets losing their rule in routing (GRT-0273) | none | missed: 14 clock nets of the west table column in the routing stage | routing logs |
 | line and branch coverage | 90% | 98.3%, 97.1% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off |
-| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.556 ns, slow corner, sign-off's parasitics | project closing check |
-| crosstalk estimate of the layout tool | no net ahead of a set or clear pin flagged after the final routing repair, no closing net flagged from the clock tree on | none in any stage | layout logs, run record |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off |
+| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.288 ns, slow corner, sign-off's parasitics | project closing check |
+| crosstalk estimate of the layout tool | no net ahead of a set or clear pin flagged after the final routing repair, no closing net flagged from the clock tree on | none in any stage | layout logs |
 | DRC, LVS | no marker | clean, clean (DRC with the kit's extra rules) | sign-off |
 | scan chains | eight adc_clk chains within 10%, chain 8 no longer | 789 to 790, and 340; no SRAM enabled during shift | project scan-flush simulation |
-| hand-off views | models within 2% or 10 ps of the block, closing arcs within 2% or 10 ps of the closing check | largest gap 1.3 ps; closing arcs within 0.8 ps at both corners | project view check |
+| hand-off views | models within 2% or 10 ps of the block, closing arcs within 2% or 10 ps of the closing check | largest gap 1.2 ps; closing arcs within 1.1 ps at both corners | project view check |
 | hand-off constraints | load with no helper, port slacks within 10 ps of sign-off's | load with no helper, largest gap 4.2 ps | project view check |
 
 ### Compact derivative
@@ -104,84 +109,101 @@ bit (the same routed DEF hashes).
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | throughput, latency, estimate | as the block | 470 MS/s, 13 cycles, 2,228 cycles | testbench |
-| setup slack, slow corner | at least 0, and +0.5 ns kept | +0.595 ns | sign-off |
-| shift-mode setup slack, slow corner | no worse than release 1.4's +10.110 ns less 0.3 ns | missed: +9.378 ns | sign-off |
-| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.345 ns slow, +0.143 ns fast | sign-off |
-| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | 2.708 ns slow, 1.206 ns fast | project clock-tree check |
-| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.389 ns slow, 0.213 ns fast | project clock-tree check |
-| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.44% (5.29 mV), VSS 0.32% (3.90 mV) | sign-off |
-| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 49.7% (Metal1 VDD rail, 0.497 mA/um), met by 0.3 points | project current-density check |
-| current per tap at the peak workload | at least 5% of its rail | 14.0% to 28.9% | project tap-current view |
-| peak-workload power | about 60 mW planned | 41.0 mW | sign-off |
+| setup slack, slow corner | at least 0, and +0.5 ns kept | +0.590 ns | sign-off |
+| shift-mode setup slack, slow corner | at least release 1.4's +10.110 ns | +12.513 ns, set by the reset distribution | sign-off |
+| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.387 ns slow, +0.141 ns fast | sign-off |
+| `adc_clk` reset distribution | every clear pin within 3.0 ns of the synchronizer, slow corner | 2.078 ns (`u_lane_3.skew_line[118]`), 136 region stages; recovery there +5.402 ns, worst removal +0.259 ns at fast | project reset-distribution check; timer on sign-off's parasitics |
+| slew | at most 1.2 ns in every mode and corner | 1.061 ns worst, both modes | sign-off |
+| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst, both modes | none | project slow-stage check |
+| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | missed: 2.931 ns slow (2.9 ns kept), 1.357 ns fast | project clock-tree check |
+| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.428 ns slow, 0.269 ns fast | project clock-tree check |
+| static IR drop at the peak workload | at most 1.6% per rail, 0.5% kept | VDD 0.38% (4.55 mV), VSS 0.33% (3.97 mV) | sign-off |
+| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 33.4% (Metal1 VDD rail, 0.334 mA/um) | project current-density check |
+| current per tap at the peak workload | at least 5% of its rail | 14.0% to 29.0% | project tap-current view |
+| peak-workload power | about 60 mW planned | 41.6 mW | sign-off |
 | die area | at most 2,380,000 um2 | 2,367,328 um2 (1,944.96 x 1,217.16 um) | sign-off goal |
-| starting utilization | 66% | 67.7% with spares | CI floorplan check |
-| size | about 31,000 cells | 49,477 (the block's netlist) | synthesis |
-| spare cells | as the block | 52 clusters, 1,144 cells, 1.67%, every cell within 375 um of one, none in a mouth, all unused | project spare check |
-| decap | twice each region's switched capacitance | 527 pF in 12,678 cells, 2.20 times 240 pF; every region 2.12 (clock trunk) to 2.22 (north strip) | flow and `scripts/switched_capacitance.py` |
-| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst | none in the functional mode | `scripts/slow_stages.tcl` |
-| global routing after placement (K1) | at most release 1.4's 110 tracks, every edge free | missed: 168, every edge free | router's final line, stage `9_route_global` |
+| starting utilization | 66% | 67.9% with spares | floorplan check |
+| size | about 31,000 cells | 49,466 (the block's netlist) | synthesis |
+| spare cells | as the block | 51 clusters, 1,122 cells, 1.59%, every cell within 376 um of one, none in a mouth, all unused | project spare check |
+| decap | twice each region's switched capacitance | 536 pF in 12,690 cells, 2.20 times 243.3 pF; every region 2.20 to 2.21 | flow and `scripts/switched_capacitance.py` |
+| global routing after placement (K1) | at most release 1.4's 110 tracks, every edge free | 50 tracks, every edge free | router's last lines, stage `9_route_global` |
 | clock nets losing their rule in routing (GRT-0273) | none | none in any routing stage | routing logs |
-| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.278 ns, slow corner, sign-off's parasitics | project closing check |
-| crosstalk estimate of the layout tool | as the block | none after the final routing repair, none on the closing path; other nets left after the clock tree (3) and routing (1) stages' repairs | layout logs, run record |
+| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.481 ns, slow corner, sign-off's parasitics | project closing check |
+| crosstalk estimate of the layout tool | as the block | none in any stage | layout logs |
 | DRC, LVS | no marker | clean, clean (DRC with the kit's extra rules) | sign-off |
 | scan chains | as the block | 789 to 790, and 340; no SRAM enabled during shift | project scan-flush simulation |
-| hand-off views and constraints | as the block | models: largest gap 1.0 ps, closing arcs within 3.1 ps; constraints load with no helper, port slacks within 0.8 ps | project view check |
+| hand-off views and constraints | as the block | models: largest gap 2.6 ps, closing arcs within 0.6 ps; constraints load with no helper, port slacks within 5.5 ps | project view check |
 
-The run record "Release 1.5" compares both layouts with release 1.4 figure by figure and
-gives the causes, trials and crosstalk figures of revision C; the record "Release 1.4" gives
-the K1 runs; the record "Release 1.3" gives the ECO's nets, spares and paths, and the
-record "Release 1.2" the decap of each region against its switched capacitance. The record
-"Compact derivative: outline trials" gives every outline that was tried for the derivative.
+### 125 MHz grade
 
-## Release 1.6 in progress
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| throughput, latency, estimate | 4 samples per cycle, 500 MS/s; 13 cycles; under 3,500 cycles | 500 MS/s, 13 cycles, 2,228 cycles | testbench at 8.0 ns |
+| setup slack, slow corner | at least 0, and +0.25 ns kept | +0.322 ns | sign-off |
+| shift-mode setup slack, slow corner | at least +10.341 ns | +13.349 ns, set by the reset distribution | sign-off |
+| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.372 ns slow, +0.141 ns fast | sign-off |
+| `adc_clk` reset distribution | every clear pin within 3.0 ns of the synchronizer, slow corner | 2.289 ns (`u_table.u_slice_2.even_q[54]`), 161 region stages; recovery there +4.739 ns, worst removal +0.344 ns at fast | project reset-distribution check; timer on sign-off's parasitics |
+| slew | at most 1.2 ns in every mode and corner | 1.083 ns worst, both modes | sign-off |
+| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst, both modes | missed in the functional mode: `u_table.u_slice_1.even_q[29]` D, 1.011 ns, path slack +0.782 ns; none in shift | project slow-stage check |
+| sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | missed: 2.976 ns slow (2.9 ns kept), 1.349 ns fast | project clock-tree check |
+| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.439 ns slow, 0.247 ns fast | project clock-tree check |
+| static IR drop at the peak workload at 125 MHz | at most 1.6% per rail, 0.5% kept | VDD 0.35% (4.19 mV), VSS 0.34% (4.11 mV) | sign-off |
+| DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 43.7% (Metal1 VDD rail, 0.437 mA/um) | project current-density check |
+| current per tap at the peak workload | at least 5% of its rail | 14.3% to 29.1% | project tap-current view |
+| peak-workload power at 125 MHz | about 60 mW planned | 42.6 mW | sign-off |
+| die area | the block's outline | 2,975,658 um2 (2,180.64 x 1,364.58 um) | sign-off |
+| starting utilization | 52% | 53.7% with spares | floorplan check |
+| size | about 31,000 cells | 49,864 | synthesis at 8.0 ns |
+| spare cells | as the block | 57 clusters, 1,254 cells, 1.77%, every cell within 491 um of one, none in a mouth, all unused | project spare check |
+| decap | twice each region's switched capacitance at 125 MHz | 514 pF in 12,527 cells, 2.20 times 234.0 pF; every region 2.16 (table east) to 2.20 (lanes) | flow and `scripts/switched_capacitance.py` |
+| global routing after placement (K1) | every edge free | missed: 1,629 tracks over, 256 edges short of tracks, in slice 1's channel and its mouth and in the die margins | router's last lines, stage `9_route_global` |
+| clock nets losing their rule in routing (GRT-0273) | none | missed: 23 clock nets, most of the west table column, in the routing stage | routing logs |
+| line and branch coverage, mutants | as the block | 98.3%, 97.3%; 28 of 30, 18 of 20 | sign-off |
+| sequencer port closed after `adc_rst_n` falls | within 3 ns (specification), 2.7 ns kept | 2.277 ns, slow corner, sign-off's parasitics | project closing check |
+| crosstalk estimate of the layout tool | as the block | none in any stage | layout logs |
+| DRC, LVS | no marker | clean, clean (DRC with the kit's extra rules) | sign-off |
+| scan chains | as the block | 789 to 790, and 340; no SRAM enabled during shift | project scan-flush simulation |
+| hand-off views and constraints | as the block | models: largest gap 2.8 ps, closing arcs within 0.8 ps; constraints load with no helper, port slacks within 1.7 ps | project view check |
 
-Release 1.6 keeps the RTL and testbench and changes the layouts; the plan's section "Speed
-grade 125 MHz" gives each change and its cause, and the run record "Release 1.6" gives the
-trials and the stopped release runs.
+The run record "Release 1.6" compares the three layouts with release 1.5 figure by figure
+and gives the runs and causes of this release; the record "Release 1.5" gives the causes,
+trials and crosstalk figures of revision C; the record "Release 1.4" gives the K1 runs; the
+record "Release 1.3" gives the ECO's nets, spares and paths, and the record "Release 1.2"
+the decap of each region against its switched capacitance. The record "Compact derivative:
+outline trials" gives every outline that was tried for the derivative.
 
+## Closed in release 1.6
+
+- A chirp start that meets the end of a `TABLE_WRITE`'s interpolation takes the completed
+  set (the interface specification, sections Coefficient swap and Requests that meet). The
+  shadow set is ready in the first cycle in which the shadow registers hold it, and the
+  lanes compare the shadow set with the active one in the cycle of a swap, so the
+  capture's discard decision follows a swap in the cycle after a load. The locked
+  testbench's preload run sweeps a chirp over 8 to 48 `adc_clk` cycles after a
+  `TABLE_WRITE`'s last word; on release 1.5's RTL the chirp 19 cycles after kept the set
+  of the chirp before, and now all 41 pass. The integration notes give chip teams the
+  behaviour of releases 1.0 to 1.5.
+- The flow's placement gate stops on a single unconstrained endpoint and on an unclocked
+  register or latch pin, which it let through before; `make check_gate` shows it failing
+  on both, and two fault entries keep it so.
 - The 125 MHz speed grade `ical_top_125` has its own synthesis and layout at 8.0 ns on the
   block's outline. Its constraints and design description are written from the block's
   with the period changed, its limits are the locked ones at 8.0 ns and 500 MS/s, and its
-  testbench passes at 8.0 ns. The plan's section was reviewed before the release layouts
-  (findings R72 to R82).
+  testbench passes at 8.0 ns. The plan's section "Speed grade 125 MHz" was reviewed before
+  the layouts (findings R72 to R82).
 - The `adc_clk` reset is a designed distribution in every layout: a root beside the
   synchronizer, `sg13g2_buf_16` repeaters at most 400 um apart round the SRAMs to a stage
-  in each region of at most 64 clear pins, and `sg13g2_buf_4` below each stage, all held
-  (release 1.5: 6.20 ns through 33 repair buffers). The `seq_clk` reset (96 pins, 1.65 ns)
-  showed no such fault and is left to the repairs.
+  in each region of at most 64 clear pins, and `sg13g2_buf_4` below each stage, all held.
+  Its latest clear pin is 2.2 to 2.3 ns after the synchronizer (release 1.5: 6.20 ns
+  through 33 repair buffers), and shift-mode setup is above release 1.4's in every layout.
 - Both modes' constraints set a 1.2 ns slew limit on the design, which sign-off's
   electrical check holds (release 1.5: 396 pins of the block and 1,010 of the derivative
   over 1.2 ns), and the slow-stage check runs in both modes of every layout.
-- The lower table channels are screened at global placement; decap stays out of the rows
-  beside the edge bars; the closing path carries no repair buffers; every input has a buffer
-  beside its pin; the routing repair runs a third round where the second leaves a miss.
-
-Trial layouts of the flow of commit 569a41e, each judged by a sign-off run of some of its
-checks (`--only`, the checks named) and the project's checks on the same parasitics; the
-block's decap budget changed after them (commit 89e9e27), and no layout of it was judged:
-
-| Figure | Block | Derivative | Grade at 8.0 ns |
-|---|---|---|---|
-| sign-off checks run | slack, electrical, power, drop | slack, electrical, clocks, power, drop | slack, electrical, power, drop |
-| setup, slow, func / shift | +0.856 / +13.547 ns | +0.705 / +12.866 ns | +0.730 / +13.573 ns |
-| hold, fast | +0.141 ns | +0.133 ns | +0.131 ns |
-| worst slew, both modes (limit 1.2 ns) | 1.077 ns | 1.172 ns | 1.020 ns |
-| latest `adc_clk` clear pin after the synchronizer | 2.090 ns | 1.895 ns | 2.041 ns |
-| `adc_clk` insertion / skew, slow | 2.864 / 0.367 ns | 2.621 / 0.354 ns | missed: 2.956 / 0.357 ns (2.9 ns kept) |
-| closing after `adc_rst_n` falls | 2.472 ns | 2.406 ns | 2.419 ns |
-| worst current density at 1.25 x peak | 36.3% of the LEF limit | 46.5% of the LEF limit | 37.9% of the LEF limit |
-| decap, least region | missed: 1.20 times (table east); the budget has since been regenerated | 2.07 times (table west) | 2.17 times (table west) |
-| global routing after placement, final line | 1 track, every edge free | 137 tracks (110 kept), every edge free | 6 tracks, every edge free |
-
-Before release 1.6 is signed off, its release runs must pass in one clean checkout of one
-commit: `make signoff` of each layout with every own check, `signoff run --release` of each
-configuration with all twelve fault entries caught, and `signoff lock` and CI. DRC, LVS, the
-views, scan flush, spares and the hand-off were last run at commit d7671d1, on the block
-(`make signoff`: SIGNOFF PASS, 29 checks, every own check passing), and at commit 1d3fd7d on
-the grade: SIGNOFF PASS (29 checks) and every own check passing at d7671d1, with
-the grade's insertion at 2.956 ns (2.9 ns kept) and its west table column at 1.97 times its
-switched capacitance. The grade's decap budget has since been regenerated; its insertion
-stays open.
+- Decap stays out of the rows beside the edge bars, the closing path carries no repair
+  buffers, every input has a buffer beside its pin, the routing repair runs a third round
+  where the second leaves a miss, and the decap budgets come from trial layouts, the
+  derivative's and the grade's from those of the mended netlist.
+- Release 1.3's ECO, whose files had left the tree, is kept under `eco/`.
 
 ## Repository
 
@@ -288,25 +310,34 @@ sign-off command, `signoff`, which judges every result.
 
 ## Open items
 
-- Release 1.6 is not signed off: its release runs (`make signoff` and `signoff run
-  --release` of each layout in one clean checkout of one commit) remain to be made, and
-  the grade's clock insertion reads 2.956 ns at the slow corner against the 2.9 ns kept
-  (3.0 ns required), its latest sink a slice 1 register below the odd SRAM. A trial with
-  the grade's table channels as clock regions of their own read 2.999 ns and was dropped.
-- The derivative's global routing after placement ends 137 tracks over (release 1.4's
-  figure, kept since revision C, is 110; release 1.5 had 168), every edge free. Most of it
-  lies in the die margins beside the lowest table SRAMs, which its 190 um channels leave
-  unscreened.
-- The channel screens hold slice 1's lower channel to 13% to 17% of its area at global
-  placement, about a third of what the plan meant; part of slice 1's registers then stand
-  below the odd SRAM, and the grade's worst path is a slice 1 write path (R75). A screen
-  that leaves more cells in the channel was not tried.
-- Removal at the clear pins shrinks with the faster distribution (+0.38 to +0.42 ns at the
-  fast corner against release 1.5's +0.66 ns in the block), and hold repair cannot pad the
-  held tree.
-- The derivative's worst slew at sign-off is within 28 ps of the 1.2 ns limit; the flow's
-  last repair works to 1.02 ns on its own extraction (a 15% margin, after a trial at 10%
-  read 1.206 ns at one scan input).
+- The grade is not signed off: its slow-stage check fails in the functional mode on one
+  pin, the data input of `u_table.u_slice_1.even_q[29]`, at 1.011 ns of slew on a path
+  with +0.782 ns of slack (the worst is +0.322 ns). The pin ends the wire from an inverter
+  beside slice 1's even SRAM output to a register below slice 1's odd SRAM. The flow's own
+  extraction reads 0.897 ns there, under its 0.9 ns bound, and sign-off's slow corner
+  reads the wire 12% more loaded. A trial that bounded the routed repair at 0.85 ns and
+  added a repair round found the net, but the repair only resized cells and left it; the
+  trial was dropped. The path meets setup with 0.78 ns to spare. The miss stands in
+  `signoff/pending`.
+- The mended netlist moved global placement in the block and the grade: slice 1's logic
+  stands below its odd SRAM, and part of slice 0's logic in slice 1's channel, whose nets
+  cross the channel's mouth (R75: the channel screens hold that channel to a third of
+  what the plan meant). Global routing after placement then ends 1,328 tracks over in the
+  block and 1,629 in the grade, with 77 and 256 edges short of tracks, where release 1.6's
+  flow on release 1.5's RTL ends 1 track over; and 14 (block) and 23 (grade) clock nets
+  of the west table column lose their rule in the routing stage. Detailed routing ends
+  with no violation, and DRC and LVS are clean. A placement that keeps each slice's logic
+  in its own channel was not tried.
+- The `adc_clk` insertion reads 2.976 ns in the grade and 2.931 ns in the derivative at the
+  slow corner, against the 2.9 ns kept (3.0 ns required); the block reads 2.783 ns. A trial
+  with the grade's table channels as clock regions of their own read 2.999 ns and was
+  dropped.
+- The worst removal at the fast corner is +0.342 ns (block), +0.259 ns (derivative) and
+  +0.344 ns (grade), at `u_link.seq_cmd_ready`, and hold repair cannot pad the held reset
+  trees.
+- The duplicates tool finds the search round the SRAMs of the `adc_clk` reset distribution
+  (`flow/reset_tree.tcl`) repeating that of the closing chains; merging them would move
+  the closing chains, so both stay.
 - The block is 59% over its planned size: the lanes' multiplies and the table slices' fold
   and blend datapaths are larger than estimated. No branch filter length brings it near
   31,000 cells (the plan gives the figures).
