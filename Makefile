@@ -178,12 +178,13 @@ endif
 grades:
 	$(foreach grade,$(GRADES),python3 scripts/speed_grade.py $(grade) --check &&) true
 
-# reference model and its checks; the generated cases must match the committed ones
+# reference model and its checks; the generated cases must match the committed ones, all
+# of tests/cases but the placement gate's case, which the model does not write
 model:
 	python3 model/check_model.py
 	@mkdir -p $(LOGS)
 	python3 model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
-	diff -r -q $(BUILD)/cases tests/cases
+	diff -r -q -x gate $(BUILD)/cases tests/cases
 
 # testbench, coverage and mutants on the RTL
 function:
