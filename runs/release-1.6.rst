@@ -469,6 +469,11 @@ working tree's build of the same commit. The grade has no release 1.5.
 What failed or was not run
 --------------------------
 
+- At c293865 ``make ci`` fails in a fresh clone: ``make model`` compares the cases that the
+  model writes with all of ``tests/cases``, and the placement gate's case (commit 1f4d5d8),
+  written by hand, counted as missing from the model's. Commit 2acbb7b leaves that folder
+  out of the comparison; no built result changes. The release runs do not run that target.
+
 - The grade's slow-stage check fails in the functional mode on one pin (above), so the grade
   is not signed off; the miss stands in ``signoff/pending``.
 - Global routing after placement leaves edges short of tracks in the block and the grade,

@@ -14,21 +14,25 @@ for chips that carry several of them; and the speed grade `ical_top_125` at 125 
 |---|---|---|
 | ![layout](runs/ical_top.png) | ![compact layout](runs/ical_top-compact.png) | ![125 MHz layout](runs/ical_top-125.png) |
 
-**Status: release 1.6 is commit c293865. The block and the compact derivative are signed off
-with every own check passing; the 125 MHz grade has SIGNOFF PASS and its release run, but
-one own check fails.** In one clean checkout of c293865 with an empty build folder, `make signoff`, `make signoff VARIANT=compact` and `make signoff
-VARIANT=125` each rebuilt their layout and gave SIGNOFF PASS (30 checks), and `signoff run
---release` of each configuration gave SIGNOFF PASS (31 checks) with all fourteen fault
-entries caught; the lock check passed in every run (the run record "Release 1.6").
-Every own check of the block and the derivative passes. On the grade every own check passes except the
-slow-stage check of the functional mode: one pin, the data input of
-`u_table.u_slice_1.even_q[29]`, reads 1.011 ns of slew (1.0 ns allowed) on a path 0.46 ns
-from the worst, so the grade is not signed off; its shift mode passes. Release 1.6 is
-revision D of the block and the derivative and adds the grade (the plan, "Speed grade 125
-MHz"), and it carries two mends: a chirp start that meets the end of a `TABLE_WRITE`'s
-interpolation takes the completed set (commit 33141a0), and the placement gate stops on a
-single unconstrained endpoint and on an unclocked register (commit 1f4d5d8). Kept figures
-that release 1.6 misses, and the causes, are listed under the open items.
+**Status: release 1.6 is commit c293865. The block and the compact derivative are signed
+off with every own check passing; the 125 MHz grade has SIGNOFF PASS and its release run,
+but one own check fails.** In one clean checkout of c293865 with an empty build folder,
+`make signoff`, `make signoff VARIANT=compact` and `make signoff VARIANT=125` each rebuilt
+their layout and gave SIGNOFF PASS (30 checks), and `signoff run --release` of each
+configuration gave SIGNOFF PASS (31 checks) with all fourteen fault entries caught; the
+lock check passed in every run (the run record "Release 1.6"). Every own check of the block
+and the derivative passes. On the grade every own check passes except the slow-stage check
+of the functional mode: one pin, the data input of `u_table.u_slice_1.even_q[29]`, reads
+1.011 ns of slew (1.0 ns allowed) on a path 0.46 ns from the worst, so the grade is not
+signed off; its shift mode passes. Release 1.6 is revision D of the block and the
+derivative and adds the grade (the plan, "Speed grade 125 MHz"), and it carries two mends:
+a chirp start that meets the end of a `TABLE_WRITE`'s interpolation takes the completed set
+(commit 33141a0), and the placement gate stops on a single unconstrained endpoint and on an
+unclocked register (commit 1f4d5d8). At c293865 `make ci` stops at the comparison of the
+model's cases with `tests/cases`, which took the placement gate's new case for a missing
+model case; commit 2acbb7b leaves that case out of the comparison and changes no built
+result. Kept figures that release 1.6 misses, and the causes, are listed under the open
+items.
 
 | Layout | release | routed netlist `ical_top.v`, SHA-256 | routed DEF `ical_top.def`, SHA-256 |
 |---|---|---|---|
