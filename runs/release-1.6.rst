@@ -71,6 +71,9 @@ folder, and the lock check passed in each; the three layouts were built side by 
      - under a minute
      - LOCK PASS
 
+CI, ``.ci/run`` in a fresh clone with an empty home, passed at commit 2acbb7b in 8.5 min;
+at c293865 it stops at the model's case comparison (see the last section).
+
 The routed netlists and DEFs of the clean checkout equal those of the working tree at
 c293865 (SHA-256 below), whose runs gave the trial figures, global routing after placement
 and the decap check.
