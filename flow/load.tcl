@@ -155,6 +155,118 @@ proc repair_slow_stages {window} {
   repair_slew_of $nets $slow_stage_slew
 }
 
+# input pins over a slew bound whose worst setup path lies within the window of the worst,
+# as a dict of their nets' database names to the pins
+proc slow_stage_loads {bound window} {
+  set worst [worst_clock_slack]
+  set_max_transition $bound [current_design]
+  with_output_to_variable report { report_check_types -max_slew -violators -digits 4 }
+  set_max_transition $::design_slew [current_design]
+  set loads {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack > $worst + $window} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict lappend loads [[sta::sta_to_db_net [lindex $net 0]] getName] [get_full_name $pin]
+    }
+  }
+  return $loads
+}
+
+# the place halfway along a wire from one point to another, on a path clear of the SRAMs:
+# a wire between a table channel and the rows below its odd SRAM runs round the SRAM's
+# inner end, since the die margin at its outer end is full
+proc wire_middle {from to} {
+  set route [macro_free_path [outside_macros $from] [outside_macros $to]]
+  point_along $route [expr {[path_length $route] / 2}]
+}
+
+# a pin on a cell of the path grid that an SRAM covers moves straight out to the nearest
+# free row or column of the grid beside that SRAM, inside the core
+proc outside_macros {point} {
+  global closing_grid
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  lassign $point x y
+  set c [expr {int(round($x / $closing_grid))}]
+  set r [expr {int(round($y / $closing_grid))}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    # the cells that macro_grid marks inside the SRAM
+    set c0 [expr {int(floor([$box xMin] / $dbu / $closing_grid))}]
+    set c1 [expr {int(ceil([$box xMax] / $dbu / $closing_grid))}]
+    set r0 [expr {int(floor([$box yMin] / $dbu / $closing_grid))}]
+    set r1 [expr {int(ceil([$box yMax] / $dbu / $closing_grid))}]
+    if {$c < $c0 || $c > $c1 || $r < $r0 || $r > $r1} continue
+    set moves [list [expr {($c0 - 1) * $closing_grid}] $y [expr {($c1 + 1) * $closing_grid}] $y \
+      $x [expr {($r0 - 1) * $closing_grid}] $x [expr {($r1 + 1) * $closing_grid}]]
+    set nearest 1e9
+    set moved {}
+    foreach {px py} $moves {
+      if {$px < [$core xMin] / $dbu || $px > [$core xMax] / $dbu || $py < [$core yMin] / $dbu || $py > [$core yMax] / $dbu} continue
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set moved [list $px $py]
+      }
+    }
+    if {![llength $moved]} {
+      flow_fail "no free grid point beside [$inst getName] for $x $y"
+    }
+    return $moved
+  }
+  return $point
+}
+
+# routed slow stages: the loads over the routed bound on a net each get a buffer before
+# them, halfway from the net's driver to their centre, so that each half of the wire is
+# short; detailed placement then makes the place legal
+proc buffer_slow_stages {window} {
+  global slow_stage_routed_slew slow_stage_buffer
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set loads [slow_stage_loads $slow_stage_routed_slew $window]
+  dict for {name pins} $loads {
+    set net [$block findNet $name]
+    set from {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set from [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lassign [$bterm getFirstPinLocation] found x y
+        set from [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      }
+    }
+    if {![llength $from]} {
+      flow_fail "slow stages: no driver on $name"
+    }
+    set cx 0.0
+    set cy 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      lassign [$iterm getAvgXY] found x y
+      set cx [expr {$cx + $x / $dbu / [llength $pins]}]
+      set cy [expr {$cy + $y / $dbu / [llength $pins]}]
+    }
+    set place [wire_middle $from [list $cx $cy]]
+    insert_buffer -buffer_cell $slow_stage_buffer -load_pins [get_pins $pins] -location $place \
+      -buffer_name slow_stage -net_name slow_stage
+    puts [format "slow stages: a buffer at %.1f %.1f on %s, before %s" {*}$place $name [join $pins " "]]
+  }
+  puts [format "slow stages: %d nets over %.2f ns within %.1f ns of the worst buffered" [dict size $loads] \
+    $slow_stage_routed_slew $window]
+}
+
 # the raw adc_rst_n net runs across the die to the sequencer port's synchronizer, on the
 # 3 ns closing that the timer does not follow through the clear arcs. A chain of repair
 # buffers on it took over 2 ns, and one long wire from the port buffer lets switching
@@ -420,7 +532,7 @@ proc macro_free_path {from to} {
     set queue $next
   }
   if {![dict exists $previous [join $goal ,]]} {
-    flow_fail "closing: no path clear of the SRAMs from $from to $to"
+    flow_fail "no path clear of the SRAMs from $from to $to"
   }
   set route [list $to]
   set cell [join $goal ,]

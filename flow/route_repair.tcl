@@ -21,20 +21,25 @@ proc net_shapes {} {
 
 # rounds of repair on the extracted wires of the routed block; a second round
 # sees the wires that the first one changed, and a third runs only where the wires that the
-# second rerouted leave a setup miss or hold under half its margin, as one SRAM input of the
-# grade had
+# second rerouted leave a setup miss, hold under half its margin, as one SRAM input of the
+# grade had, or, with routed buffers, a routed slow stage
 for {set round 0} {$round <= $extracted_rounds} {incr round} {
   extract_and_read $build_dir/14_route_repair_$round.spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   if {$round == $extracted_rounds} {
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin / 2} break
+    set slow [expr {$slow_stage_routed_buffers ? [dict size [slow_stage_loads $slow_stage_routed_slew $slow_stage_routed_window]] : 0}]
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $extracted_hold_margin / 2 && !$slow} break
     puts "repair: a further round for the wires of the last one"
   }
   set before [net_shapes]
 
   remove_plain_fill
   global_route -start_incremental
+  # on this round's extracted wires, before the repairs change them
+  if {$slow_stage_routed_buffers} {
+    buffer_slow_stages $slow_stage_routed_window
+  }
   unset_dont_use $hold_cell
   # sign-off's maximum RC loads long nets some 5% more than this extraction
   repair_design -cap_margin $extracted_limit_margin -slew_margin $extracted_limit_margin

@@ -91,6 +91,14 @@ set channel_screen_density 42
 set slow_stage_slew 0.9
 set slow_stage_window 2.0
 set slow_stage_routed_window 1.5
+# with routed buffers on, a pin over this bound within the routed window gets a buffer
+# before it, halfway along its wire: sign-off reads such slews up to 13% above the flow's
+# extraction, and a resize alone leaves a long wire round an SRAM over it. A layout turns
+# them on where its sign-off finds such a stage; on the block they reroute enough other nets
+# to cost its worst path some 0.04 ns
+set slow_stage_routed_buffers 0
+set slow_stage_routed_slew 0.85
+set slow_stage_buffer sg13g2_buf_4
 
 # the raw adc_rst_n net: its port buffer, and repeaters no farther apart than the segment,
 # on a path that keeps the halo from every SRAM, found on a grid of this pitch
