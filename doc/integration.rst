@@ -200,6 +200,14 @@ the grade's folder in place of the block's.
 
 The compact derivative exists for the 117.5 MHz grade only.
 
+Release 1.7 changes the grade's layout alone: the routing repair adds 26 buffers on long
+wires near the worst paths, 11 of them on wires into or out of table slice 1's read-data
+registers. The grade's
+abstract is release 1.6's, and its constraints give the same port delays from another
+reference register (``u_link.rsp_word_2[19]`` for ``adc_clk``); its netlist, GDS,
+parasitics, timing models and tap currents are new. The block's and the derivative's views
+are release 1.6's.
+
 Coefficient swap after a TABLE_WRITE
 ------------------------------------
 
@@ -338,7 +346,7 @@ findings R25 and R42). Closing times are at the slow corner with a 10 fF load.
    * - Behaviour
      - Releases 1.0 to 1.2
      - Release 1.3
-     - Releases 1.4 to 1.6
+     - Releases 1.4 to 1.7
    * - ``seq_cmd_ready`` and ``seq_rsp_valid`` after the fall
      - can stay 1 for up to four ``seq_clk`` edges
      - 0 within 3 ns in the block, and 3.041 ns in the derivative
@@ -355,12 +363,12 @@ findings R25 and R42). Closing times are at the slow corner with a 10 fF load.
      - not applicable
      - 2.569 ns block, 3.041 ns derivative
      - release 1.4: 2.579 ns block, 2.082 ns derivative; release 1.5: 2.556 ns block,
-       2.278 ns derivative; release 1.6: 2.288 ns block, 2.481 ns derivative, 2.277 ns
-       grade
+       2.278 ns derivative; releases 1.6 and 1.7: 2.288 ns block, 2.481 ns derivative,
+       2.277 ns grade
    * - closing arcs in the timing models
      - none
      - none
-     - releases 1.5 and 1.6, both corners
+     - releases 1.5 to 1.7, both corners
    * - spare cells in use
      - none
      - five in each layout
@@ -504,7 +512,7 @@ rebuilds the base layers of both layouts, so the synchronizer's registers are or
 cells on chain 8.
 
 Decap fills part of the free rows of every region, to twice the region's switched
-capacitance per cycle at the peak workload. Release 1.6 places it from budgets of 2.2 times
+capacitance per cycle at the peak workload. Releases 1.6 and 1.7 place it from budgets of 2.2 times
 the switched capacitance of trial layouts, and every region holds 2.01 to 3.81 times in the
 block (521 pF), 2.20 to 2.21 times in the derivative (536 pF) and 2.16 to 2.20 times at
 125 MHz in the grade (514 pF). Release 1.5 placed it from budgets of 2.2 times the

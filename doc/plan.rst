@@ -1280,7 +1280,8 @@ three stages of 1.02 to 1.42 ns. The fix:
    spread of single endpoints was not measured. The same step runs again on the extracted
    wires after routing, with a 1.5 ns window, where a detour can slow a net that placement
    did not list; its buffers come after the mouth is judged, and the run record counts
-   them. The purpose of the bound, no stage over 1 ns within 1 ns of the worst setup path,
+   them. In the grade a routed pin over 0.85 ns also gets a buffer halfway along its wire
+   (section "Routed buffers in the grade"). The purpose of the bound, no stage over 1 ns within 1 ns of the worst setup path,
    is then checked on the sign-off layout by ``scripts/slow_stages.tcl``, as in release
    1.2.
 2. **No spare cluster in a channel mouth.** A cluster whose spread (a row width and five
@@ -1620,6 +1621,43 @@ with every fix of this section has no such pin; the derivative's is judged on it
 sign-off run and stays listed if a pin remains. ``_061142_/A1`` of release 1.4's block
 (1.001 ns) is not a bus bit, and only the difference between the two extractions put it
 over.
+
+Routed buffers in the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6's grade kept one such pin: the data input of ``u_table.u_slice_1.even_q[29]``
+read 1.011 ns at sign-off (0.897 ns by the flow's extraction, under the routed bound of
+0.9 ns) on a path 0.46 ns from the worst. Its driver, a repair inverter (``inv_4``) at the
+west end of slice 1's channel, and the register, below the odd SRAM, are 517 um apart, but
+the routed wire is 2,184 um long: it runs round the SRAM's inner end, since the die margin
+at the outer end is full (section "Placement of the lower table channels"). The repair
+judges a wire by its Steiner tree, so it resized cells on this one and never buffered it.
+
+In the grade, each round of the routing repair therefore first gives every input pin over
+0.85 ns (the check's 1 ns less the 15% by which sign-off reads slews above the flow's
+extraction) on a setup path within the routed window a ``buf_4`` before it. The buffer
+stands halfway along the shortest path from the net's driver to the pins' centre on the
+10 um grid that keeps 15 um from every SRAM, the grid of the raw ``adc_rst_n`` net; a pin
+inside an SRAM's outline starts from the nearest free grid row or column beside it.
+Detailed placement makes the place legal and the changed nets are routed again, and the
+last round runs once more while such a pin remains. A first trial put the buffer halfway
+along either L-shaped path from driver to pin; on ``even_q[29]`` that place lay south of
+the odd SRAM, the first half still ran round the inner end, and each round added another
+buffer to a chain.
+
+Trials in a copy of the tree, each layout rebuilt from its synthesis and timed by
+sign-off's slack and electrical checks, with the buffers on in every layout:
+
+* grade: 24 buffers in the first round and 2 in the second, none needed in the third; no
+  pin over 1 ns within 1 ns of the worst in either mode; setup +0.3245 ns (release 1.6:
+  +0.322 ns), hold +0.141 ns at the fast corner;
+* block: setup +0.488 ns against the +0.5 ns kept (release 1.6: +0.527 ns). The worst
+  path, slice 2's write path into ``write_q[47]``, has no new buffer: the rerouting of
+  the changed nets moved it;
+* derivative: setup +0.584 ns (release 1.6: +0.590 ns).
+
+The buffers are on in the grade alone, whose sign-off found such a stage; the block and
+the derivative, whose sign-off found none, keep release 1.6's flow.
 
 The closing arcs in the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -723,11 +723,13 @@ that the check cannot measure fail the view check.
      - Release 1.4
      - Release 1.5
      - Release 1.6
+     - Release 1.7
    * - block
      - 2.430 ns
      - 2.569 ns
      - 2.579 ns
      - 2.556 ns
+     - 2.288 ns
      - 2.288 ns
    * - derivative
      - 2.888 ns
@@ -735,11 +737,13 @@ that the check cannot measure fail the view check.
      - 2.082 ns
      - 2.278 ns
      - 2.481 ns
+     - 2.481 ns
    * - grade (8.0 ns)
      - not built
      - not built
      - not built
      - not built
+     - 2.277 ns
      - 2.277 ns
 
 Reset distribution
