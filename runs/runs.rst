@@ -621,3 +621,93 @@ macros, in um2.
      - 50 after placement, 0 after detailed routing
      - 0
      - 1,015,162
+   * - trial-f-125-l
+     - a copy of the tree at aacd57a with routed buffers on in every layout, each halfway along an L-shaped path
+     - 125 MHz grade, routed: 24, 4 and 5 buffers in three rounds, chains on the same nets; stopped before sign-off
+     - +0.395 (the flow's extraction)
+     - 0
+     - +0.140 (the flow's extraction)
+     - not recorded
+     - not run
+     - not recorded
+   * - trial-f-125
+     - a copy of the tree at aacd57a with routed buffers on in every layout, each halfway along a path clear of the SRAMs
+     - 125 MHz grade, routed: 26 buffers; sign-off's slack and electrical checks, each a pass; the slow-stage check passes in both modes (with release 1.6's hand-off constraints)
+     - +0.325
+     - 0
+     - +0.141
+     - not recorded
+     - not run
+     - not recorded
+   * - trial-f-block
+     - the same copy
+     - block, routed: 23 buffers; sign-off's slack and electrical checks, each a pass; setup under the +0.5 ns kept, on slice 2's write path
+     - +0.488
+     - 0
+     - +0.136
+     - not recorded
+     - not run
+     - not recorded
+   * - trial-f-compact
+     - the same copy
+     - derivative, routed: 5 buffers; sign-off's slack and electrical checks, each a pass
+     - +0.584
+     - 0
+     - +0.141
+     - not recorded
+     - not run
+     - not recorded
+   * - signoff-125-1.7
+     - 7a58b4e
+     - make signoff VARIANT=125 in a clean checkout: SIGNOFF PASS, 30 checks, every own check passing
+     - +0.325
+     - 0
+     - +0.141
+     - 1,629 after placement, 0 after detailed routing
+     - 0
+     - 1,015,355
+   * - signoff-1.7
+     - 7a58b4e
+     - make signoff in the same checkout: SIGNOFF PASS, 30 checks, every own check passing; release 1.6's layout, bit for bit
+     - +0.527
+     - 0
+     - +0.136
+     - 1,328 after placement, 0 after detailed routing
+     - 0
+     - 1,013,948
+   * - compact-signoff-1.7
+     - 7a58b4e
+     - make signoff VARIANT=compact in the same checkout: SIGNOFF PASS, 30 checks, every own check passing; release 1.6's layout, bit for bit
+     - +0.590
+     - 0
+     - +0.141
+     - 50 after placement, 0 after detailed routing
+     - 0
+     - 1,015,162
+   * - release-125-1.7
+     - 7a58b4e
+     - signoff run --release of the grade, the same checkout and build: SIGNOFF PASS, 31 checks, fourteen faults caught
+     - +0.325
+     - 0
+     - +0.141
+     - 1,629 after placement, 0 after detailed routing
+     - 0
+     - 1,015,355
+   * - release-1.7
+     - 7a58b4e
+     - signoff run --release of the block, the same checkout and build: SIGNOFF PASS, 31 checks, fourteen faults caught
+     - +0.527
+     - 0
+     - +0.136
+     - 1,328 after placement, 0 after detailed routing
+     - 0
+     - 1,013,948
+   * - compact-release-1.7
+     - 7a58b4e
+     - signoff run --release of the derivative, the same checkout and build: SIGNOFF PASS, 31 checks, fourteen faults caught
+     - +0.590
+     - 0
+     - +0.141
+     - 50 after placement, 0 after detailed routing
+     - 0
+     - 1,015,162

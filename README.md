@@ -14,30 +14,28 @@ for chips that carry several of them; and the speed grade `ical_top_125` at 125 
 |---|---|---|
 | ![layout](runs/ical_top.png) | ![compact layout](runs/ical_top-compact.png) | ![125 MHz layout](runs/ical_top-125.png) |
 
-**Status: release 1.6 is commit c293865. The block and the compact derivative are signed
-off with every own check passing; the 125 MHz grade has SIGNOFF PASS and its release run,
-but one own check fails.** In one clean checkout of c293865 with an empty build folder,
-`make signoff`, `make signoff VARIANT=compact` and `make signoff VARIANT=125` each rebuilt
-their layout and gave SIGNOFF PASS (30 checks), and `signoff run --release` of each
-configuration gave SIGNOFF PASS (31 checks) with all fourteen fault entries caught; the
-lock check passed in every run (the run record "Release 1.6"). Every own check of the block
-and the derivative passes. On the grade every own check passes except the slow-stage check
-of the functional mode: one pin, the data input of `u_table.u_slice_1.even_q[29]`, reads
-1.011 ns of slew (1.0 ns allowed) on a path 0.46 ns from the worst, so the grade is not
-signed off; its shift mode passes. Release 1.6 is revision D of the block and the
-derivative and adds the grade (the plan, "Speed grade 125 MHz"), and it carries two mends:
-a chirp start that meets the end of a `TABLE_WRITE`'s interpolation takes the completed set
-(commit 33141a0), and the placement gate stops on a single unconstrained endpoint and on an
-unclocked register (commit 1f4d5d8). At c293865 `make ci` stops at the comparison of the
-model's cases with `tests/cases`, which took the placement gate's new case for a missing
-model case; commit 2acbb7b leaves that case out of the comparison and changes no built
-result. Kept figures that release 1.6 misses, and the causes, are listed under the open
-items.
+**Status: release 1.7 is commit 7a58b4e. The block, the compact derivative and the 125 MHz
+grade are signed off, with every own check passing.** In one clean checkout of 7a58b4e with
+an empty build folder, `make signoff`, `make signoff VARIANT=compact` and
+`make signoff VARIANT=125` each rebuilt their layout and gave SIGNOFF PASS (30 checks), and
+`signoff run --release` of each configuration gave SIGNOFF PASS (31 checks) with all
+fourteen fault entries caught; the lock check passed in every run (the run record
+"Release 1.7"). Release 1.7 changes the grade alone: after routing, an input pin over
+0.85 ns of slew on a setup path near the worst gets a buffer halfway along its wire (the
+plan, "Routed buffers in the grade"), which clears release 1.6's slow-stage miss at the
+data input of `u_table.u_slice_1.even_q[29]`. The block's and the derivative's routed
+netlists and DEFs are release 1.6's, bit for bit. Release 1.6 (c293865) is revision D of
+the block and the derivative and added the grade (the plan, "Speed grade 125 MHz"), with
+two mends: a chirp start that meets the end of a `TABLE_WRITE`'s interpolation takes the
+completed set (commit 33141a0), and the placement gate stops on a single unconstrained
+endpoint and on an unclocked register (commit 1f4d5d8). Kept figures that release 1.7
+misses, and the causes, are listed under the open items.
 
 | Layout | release | routed netlist `ical_top.v`, SHA-256 | routed DEF `ical_top.def`, SHA-256 |
 |---|---|---|---|
-| block | 1.6 | 837d87a852ef6ca2b28b93f68e4d501c018c1a4386647f5b6d7bf2d9541a3f9f | a09d530d1e80c239b92e5d9f23ddedb11d7c92d32e976d3a0a62eed0ef82bd81 |
-| compact derivative | 1.6 | 1b9603807dd30b50bda8f390334ea1ddda6a898fd76ff1db170e6e21d25e5ec2 | a200a7f41197d346dfa8d260371f0ddce7b6109745e8f4d79b5e3d2e26daa8a2 |
+| block | 1.6, 1.7 | 837d87a852ef6ca2b28b93f68e4d501c018c1a4386647f5b6d7bf2d9541a3f9f | a09d530d1e80c239b92e5d9f23ddedb11d7c92d32e976d3a0a62eed0ef82bd81 |
+| compact derivative | 1.6, 1.7 | 1b9603807dd30b50bda8f390334ea1ddda6a898fd76ff1db170e6e21d25e5ec2 | a200a7f41197d346dfa8d260371f0ddce7b6109745e8f4d79b5e3d2e26daa8a2 |
+| 125 MHz grade | 1.7 | 58c788c21e9f7deccc4a9ec09eb3365eadf5b42199f3dcdb2ab689350cf8bc3b | 77aecc32a4c3d5e23cc0e1ba8cc5273fed48d891156f279022b552e3550ff698 |
 | 125 MHz grade | 1.6 | 52292dda1ef8d2b1e301dc7bb72a286e4a58101424306de6dd614706e5862cd6 | d539cba2fd394249edf54971134685556bd83f602589e9af279a605308f23d1a |
 | block | 1.5 | 563046a29c718dc61706c86c15faf9888e4afd96804265152881ef2d91c23649 | 71e305a9fa716dc65900b48433f116129220c01ddb9423865a021a8e35e9d8bf |
 | compact derivative | 1.5 | 3b5b6129e9dfbff8cbd79ac86168a7789464d9a22770ef67dbc01f634c84cd1c | c647d00b44bf57e05fe079f82d7903e7d356e47f9eb1cf70399fa055f8ca7d61 |
@@ -57,6 +55,7 @@ Every release is built from its own commit, each in a clean checkout:
 | 1.4 | bdb88d1 | `make signoff`, `make signoff VARIANT=compact` |
 | 1.5 | b2e0f71 | `make signoff`, `make signoff VARIANT=compact` |
 | 1.6 | c293865 | `make signoff`, `make signoff VARIANT=compact`, `make signoff VARIANT=125` |
+| 1.7 | 7a58b4e | `make signoff`, `make signoff VARIANT=compact`, `make signoff VARIANT=125` |
 
 The RTL was frozen at commit 91dab21 (the plan, "RTL freeze") and changed twice since: for
 R25 at commit 4f59fa0, and at commit 33141a0 so that a chirp start at the end of a
@@ -66,12 +65,13 @@ ef89dd8.
 
 ## Targets and results
 
-Figures of release 1.6 come from the `make signoff` run of each layout in the clean checkout
-of c293865 and the project's checks in the same run (the run record "Release 1.6"), unless
-the last column names another source. Global routing after placement, the routing logs,
-decap and the starting utilization come from the same flow in the working tree at
-c293865, whose layouts the clean checkout rebuilt bit for bit (the same routed netlist and
-DEF hashes).
+Figures of release 1.7 come from the `make signoff` run of each layout in the clean checkout
+of 7a58b4e and the project's checks in the same run (the run record "Release 1.7"), unless
+the last column names another source. The routing logs and decap come from the same
+checkout. Global routing after placement and the starting utilization come from the same
+flow in a copy of the tree at 7a58b4e (stages `9_route_global` and the floorplan check of
+the block and the grade), and for the derivative from release 1.6's runs, whose layout
+release 1.7 repeats bit for bit.
 
 ### Block
 
@@ -143,14 +143,14 @@ DEF hashes).
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | throughput, latency, estimate | 4 samples per cycle, 500 MS/s; 13 cycles; under 3,500 cycles | 500 MS/s, 13 cycles, 2,228 cycles | testbench at 8.0 ns |
-| setup slack, slow corner | at least 0, and +0.25 ns kept | +0.322 ns | sign-off |
+| setup slack, slow corner | at least 0, and +0.25 ns kept | +0.325 ns | sign-off |
 | shift-mode setup slack, slow corner | at least +10.341 ns | +13.349 ns, set by the reset distribution | sign-off |
-| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.372 ns slow, +0.141 ns fast | sign-off |
-| `adc_clk` reset distribution | every clear pin within 3.0 ns of the synchronizer, slow corner | 2.289 ns (`u_table.u_slice_2.even_q[54]`), 161 region stages; recovery there +4.739 ns, worst removal +0.344 ns at fast | project reset-distribution check; timer on sign-off's parasitics |
-| slew | at most 1.2 ns in every mode and corner | 1.083 ns worst, both modes | sign-off |
-| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst, both modes | missed in the functional mode: `u_table.u_slice_1.even_q[29]` D, 1.011 ns, path slack +0.782 ns; none in shift | project slow-stage check |
+| hold slack, slow and fast corners | at least 0, and +0.1 ns kept at fast | +0.375 ns slow, +0.141 ns fast | sign-off |
+| `adc_clk` reset distribution | every clear pin within 3.0 ns of the synchronizer, slow corner | 2.289 ns (`u_table.u_slice_2.even_q[54]`), 161 region stages; recovery there +4.740 ns, worst removal +0.344 ns at fast | project reset-distribution check; timer on sign-off's parasitics |
+| slew | at most 1.2 ns in every mode and corner | 1.097 ns worst, both modes | sign-off |
+| stages over 1 ns of slew near the worst setup paths | none within 1 ns of the worst, both modes | none | project slow-stage check |
 | sample clock insertion delay, all sinks | at most 3.0 ns, 2.9 ns kept | missed: 2.976 ns slow (2.9 ns kept), 1.349 ns fast | project clock-tree check |
-| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.439 ns slow, 0.247 ns fast | project clock-tree check |
+| sample clock skew, all sinks | at most 0.6 ns, 0.5 ns kept | 0.438 ns slow, 0.247 ns fast | project clock-tree check |
 | static IR drop at the peak workload at 125 MHz | at most 1.6% per rail, 0.5% kept | VDD 0.35% (4.19 mV), VSS 0.34% (4.11 mV) | sign-off |
 | DC current density at 1.25 x peak power | below 70% of the LEF limit, 50% kept | 43.7% (Metal1 VDD rail, 0.437 mA/um) | project current-density check |
 | current per tap at the peak workload | at least 5% of its rail | 14.3% to 29.1% | project tap-current view |
@@ -167,14 +167,26 @@ DEF hashes).
 | crosstalk estimate of the layout tool | as the block | none in any stage | layout logs |
 | DRC, LVS | no marker | clean, clean (DRC with the kit's extra rules) | sign-off |
 | scan chains | as the block | 789 to 790, and 340; no SRAM enabled during shift | project scan-flush simulation |
-| hand-off views and constraints | as the block | models: largest gap 2.8 ps, closing arcs within 0.8 ps; constraints load with no helper, port slacks within 1.7 ps | project view check |
+| hand-off views and constraints | as the block | models: largest gap 2.8 ps, closing arcs within 0.9 ps; constraints load with no helper, port slacks within 1.6 ps | project view check |
 
-The run record "Release 1.6" compares the three layouts with release 1.5 figure by figure
-and gives the runs and causes of this release; the record "Release 1.5" gives the causes,
+The run record "Release 1.7" gives the runs of this release and the grade's figures against
+release 1.6; the record "Release 1.6" compares the three layouts with release 1.5 figure by
+figure and gives the runs and causes of that release; the record "Release 1.5" gives the causes,
 trials and crosstalk figures of revision C; the record "Release 1.4" gives the K1 runs; the
 record "Release 1.3" gives the ECO's nets, spares and paths, and the record "Release 1.2"
 the decap of each region against its switched capacitance. The record "Compact derivative:
 outline trials" gives every outline that was tried for the derivative.
+
+## Closed in release 1.7
+
+- The grade's slow-stage check passes in both modes. In release 1.6 the data input of
+  `u_table.u_slice_1.even_q[29]` read 1.011 ns of slew at the end of a 2,184 um wire
+  that runs round slice 1's odd SRAM from a driver 517 um away; the routing repair judged
+  the wire by its Steiner tree and only resized cells on it. In the grade each round of the
+  routing repair now gives such a pin a buffer halfway along a path clear of the SRAMs
+  (26 buffers), and its worst setup slack is +0.325 ns (release 1.6: +0.322 ns). The same
+  buffers on the block cost its worst path some 0.04 ns in a trial, below the +0.5 ns kept,
+  so the block and the derivative keep release 1.6's flow and layouts.
 
 ## Closed in release 1.6
 
@@ -314,15 +326,6 @@ sign-off command, `signoff`, which judges every result.
 
 ## Open items
 
-- The grade is not signed off: its slow-stage check fails in the functional mode on one
-  pin, the data input of `u_table.u_slice_1.even_q[29]`, at 1.011 ns of slew on a path
-  with +0.782 ns of slack (the worst is +0.322 ns). The pin ends the wire from an inverter
-  beside slice 1's even SRAM output to a register below slice 1's odd SRAM. The flow's own
-  extraction reads 0.897 ns there, under its 0.9 ns bound, and sign-off's slow corner
-  reads the wire 12% more loaded. A trial that bounded the routed repair at 0.85 ns and
-  added a repair round found the net, but the repair only resized cells and left it; the
-  trial was dropped. The path meets setup with 0.78 ns to spare. The miss stands in
-  `signoff/pending`.
 - The mended netlist moved global placement in the block and the grade: slice 1's logic
   stands below its odd SRAM, and part of slice 0's logic in slice 1's channel, whose nets
   cross the channel's mouth (R75: the channel screens hold that channel to a third of
