@@ -64,7 +64,7 @@ folder, and the lock check passed in each; the three layouts were built side by 
      - LOCK PASS
 
 CI, ``.ci/run`` in a fresh clone with an empty home, passed at commit 7a58b4e in 10 min,
-beside the grade's sign-off run.
+beside the grade's sign-off run, and again at 2573e28, which adds these records.
 
 .. list-table::
    :header-rows: 1
